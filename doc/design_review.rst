@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+by working concrete cases through it. Each row below is a fault that a
+case showed, with the fix that the specification now holds and the test or
+run that covers it. Rows R1 to R13 come from the review of the plan. Rows
+S1 to S5 come from a second review of the plan, whose cases were added to
+the specification and the test plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ready input that only reaches a pin flop makes the sender learn of
+       each handshake a cycle late. With ``wready`` 1, 1, 0, 1 a W beat is
+       lost or sent twice, or W runs at half rate.
+     - high
+     - ``m_axi_arready``, ``awready``, ``wready`` and ``res_ready`` load
+       their channel's output register in the same cycle. Those registers
+       are placed at their pins.
+     - bench runs ``backpressure`` and ``stall``; setup slack on the ready
+       paths
+   * - R2
+     - Beats in flight had no place to land. A two-entry R skid with a
+       two-cycle ``rready`` loop loses a beat per stall. ``wready`` falling
+       in mid-burst with staging reads in flight overwrites beats.
+     - high
+     - R skid of at least three entries plus one per registered stage in
+       the ready loop. An elastic buffer ahead of the W register, filled on
+       credits.
+     - bench runs ``backpressure`` and ``stall``, with every child-list word
+       and burst length checked
+   * - R3
+     - Fetch had no place to hold references while their triangles are
+       gathered, so binning ran near a quarter of its rate.
+     - high
+     - Both buffers are circular over 512 slots. Reads are issued only for
+       free slots, and a read waits while its bank is written.
+     - ``FIGURE bin_rate_pct`` of run ``workload``; run ``backpressure``
+       with L2 latency from 10 to 100 cycles
+   * - R4
+     - A bin could get a count and no box. Node x 0 to 8, bins 1 wide,
+       triangle (0.5,0,0), (2.5,2,0), (0.5,4,0) gave bin 0 no bounds and
+       bin 2 a zero-width box, so spatial costs came out too low.
+     - high
+     - A piece is the box of the segments at the slab's planes and the
+       vertices in the slab, clamped to the reference box. Each lane result
+       goes to both bins beside its plane.
+     - model self-test and the case ``edges``, bit-exact in the bench
+   * - R5
+     - Fourteen candidates a cycle at full precision needed 84 multipliers,
+       about 28,000 cells, against a unit budget of 16,000.
+     - high
+     - Areas and costs at reduced precision (6-bit extents, 8-bit areas and
+       counts), fixed in the model and matched bit for bit.
+     - synthesis of ``sah_eval`` alone; ``FIGURE decision_latency_cycles``
+   * - R6
+     - The unit budget and the flow's additions summed to about 119,000
+       cells, above the 110,000 that sign-off fits.
+     - high
+     - ``LANES`` is set from the first synthesis to come nearest 85,000.
+       Macro clock pins take an earlier tap in place of hold buffers.
+     - first synthesis count in the run records; sign-off size check
+   * - R7
+     - A reset in mid-burst dropped ``wvalid``, so the next node's beats
+       finished the old burst at the old address. A stale R beat after reset
+       was taken as data.
+     - high
+     - The AXI engines finish every presented burst with ``wstrb`` 0 and
+       discard R and B until nothing is owed. ``cmd_ready`` stays low until
+       then.
+     - bench run ``reset``
+   * - R8
+     - A synchronous reset never reaches registers whose clock gate is
+       closed, so ``res_valid`` could be X after reset.
+     - high
+     - Every clock gate's enable includes its unit's reset.
+     - four-state reset simulation; gate-level runs from random starts
+   * - R9
+     - ``bin_rate_pct`` on a 512-reference node included the gather's round
+       trip and read 89.5% for a design that sustains the rate.
+     - medium
+     - Measured on a node of at least 4,096 references at a stated L2
+       latency of 40 cycles.
+     - run ``workload``
+   * - R10
+     - A fixed pipeline depth misreads the latency when the last reference
+       straddles many planes.
+     - medium
+     - The bench makes each node's last reference straddle nothing and holds
+       it back until the pipeline is idle. An RTL assertion checks every
+       node.
+     - run ``latency``; the RTL assertion
+   * - R11
+     - The second pass of a large node re-read every triangle, giving 0.33
+       children a cycle.
+     - medium
+     - The second pass gathers triangles only for straddlers of a spatial
+       split.
+     - case ``edges``, nodes of 600 references with both split kinds
+   * - R12
+     - An 8-entry plane queue gives 0.945 reference-axes a cycle at
+       ``LANES`` = 4.
+     - medium
+     - 32 planes, with triangles held once in an 8-entry store, sized by the
+       cycle model.
+     - the cycle model; ``FIGURE bin_rate_pct``
+   * - R13
+     - Taking all 24 bins at once needs 4,032 wires across the lanes, and
+       the bin loop with every writer merged in it used 0.85 of the period.
+     - medium
+     - One axis per cycle, the SAH evaluator beside the bin file, and a
+       registered pre-merge so that the loop holds one combine.
+     - placement congestion and timing of the bin registers
+   * - S1
+     - A triangle cut by an earlier split can have vertices far outside
+       the node. Saturated 16-bit coordinates put them at the node's corner
+       and the pieces miss the triangle.
+     - high
+     - Vertices are converted with one node extent of range on each side.
+       A triangle with a vertex beyond that is wide, and is binned and
+       partitioned from its reference box, which is outward.
+     - model self-test; case ``edges``
+   * - S2
+     - A builder reset withdraws AXI valids that have not been accepted,
+       which breaks the AXI rules and leaves orphan W beats in the crossbar.
+     - high
+     - The AXI port registers are outside the builder reset. A presented
+       valid stays until accepted, and every burst whose AW was presented
+       is completed.
+     - bench run ``reset`` with protocol checks
+   * - S3
+     - A reference cut by an earlier split gets no box in its entry bin when
+       the cut face is not a bin plane.
+     - high
+     - When the triangle reaches past the reference box on a face, the
+       entry or exit bin also gets the reference box limited to that slab.
+     - model self-test; case ``edges``
+   * - S4
+     - One reset pin cannot both keep the outstanding AXI counts through a
+       builder reset and clear them at power-up.
+     - high
+     - A power-on reset input ``por_n`` clears the AXI engines. ``rst_n``
+       starts the drain without clearing them.
+     - bench run ``reset`` with ``por_n`` and ``rst_n``
+   * - S5
+     - Crossings computed from rounded vertices are not outward on steep
+       edges, and the piece misses about 5% of the node's height.
+     - high
+     - The clip works on the window of the plane that covers the vertices'
+       rounding, so the segment stays outward.
+     - model self-test; case ``edges``

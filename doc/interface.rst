@@ -1,0 +1,297 @@
+Interface of sbvh_builder
+=========================
+
+The builder is a single-clock block. Every port is timed against the
+rising edge of ``core_clk``. This page gives everything that you can see at
+the ports, the packet formats, the AXI transactions that the builder makes,
+reset, and the outcome of every error and every conflict. It is complete
+enough to write a testbench from.
+
+Ports
+-----
+
+============================ ===== ========= =====================================================
+Port                         Dir   Width     Function
+============================ ===== ========= =====================================================
+``core_clk``                 in    1         clock, 900 ps in functional mode, 10 ns in scan shift
+``rst_n``                    in    1         builder reset, active low, asynchronous at the pin
+``por_n``                    in    1         power-on reset, active low, asynchronous at the pin
+``cmd_valid``                in    1         command beat valid
+``cmd_ready``                out   1         command beat accepted
+``cmd_data``                 in    128       command beat
+``res_valid``                out   1         result beat valid
+``res_ready``                in    1         result beat accepted
+``res_data``                 out   128       result beat
+``m_axi_aw*``                out   AXI4      write address channel (``awid[3:0]``, ``awaddr[39:0]``,
+                                             ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``,
+                                             ``awlock``, ``awcache[3:0]``, ``awprot[2:0]``,
+                                             ``awqos[3:0]``, ``awvalid``; ``awready`` is an input)
+``m_axi_w*``                 out   AXI4      write data (``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``,
+                                             ``wvalid``; ``wready`` is an input)
+``m_axi_b*``                 in    AXI4      write response (``bid[3:0]``, ``bresp[1:0]``, ``bvalid``;
+                                             ``bready`` is an output)
+``m_axi_ar*``                out   AXI4      read address, the same fields as AW with ``ar``
+``m_axi_r*``                 in    AXI4      read data (``rid[3:0]``, ``rdata[255:0]``, ``rresp[1:0]``,
+                                             ``rlast``, ``rvalid``; ``rready`` is an output)
+``scan_en``                  in    1         scan shift enable, 0 in functional mode
+``scan_in``                  in    16        scan chain inputs
+``scan_out``                 out   16        scan chain outputs, tied low in the RTL
+============================ ===== ========= =====================================================
+
+Every output comes straight from a flop. Every data and valid input goes
+straight into a flop. ``cmd_ready``, ``m_axi_rready`` and ``m_axi_bready``
+come from flops and never depend on a valid in the same cycle. The four
+ready inputs of the channels that the builder sends on (``m_axi_arready``,
+``m_axi_awready``, ``m_axi_wready`` and ``res_ready``) load the output
+register of their own channel in the same cycle, so a beat is taken in the
+cycle in which valid and ready are both high, as the AXI and valid/ready
+rules require.
+
+Command port
+------------
+
+A transfer takes place on a rising edge at which ``cmd_valid`` and
+``cmd_ready`` are both high. The beat type is ``cmd_data[127:124]``. Bits
+that the tables below do not name are reserved, must be zero, and are
+ignored.
+
+Configuration beat (type 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========== ========================== =============== ==============================================
+Bits       Field                      Value at reset  Meaning
+========== ========================== =============== ==============================================
+[15:0]     ``trav_cost``              256             SAH cost of a traversal step, unsigned
+[31:16]    ``isect_cost``             256             SAH cost of an intersection, unsigned
+[47:32]    ``overlap_threshold``      655             object split overlap, in 1/65536 of the node's
+                                                      surface area, above which a spatial split may
+                                                      be taken
+[71:48]    ``dup_budget``             0               references that spatial splits may duplicate
+========== ========================== =============== ==============================================
+
+A configuration beat can arrive at any time, also between the beats of a
+node descriptor, and never breaks a descriptor. It is held as pending and
+takes effect when the next node descriptor starts, never for a node in
+flight. It applies to the first descriptor that is completed after it,
+including a descriptor between whose beats it arrived. A later
+configuration beat replaces a pending one. When it takes
+effect, the remaining duplicate budget is set to ``dup_budget``.
+
+Node descriptor (types 2 to 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node descriptor is four beats, of types 2, 3, 4 and 5 in that order.
+
+==== ========== ======================= ============================================================
+Type Bits       Field                   Meaning
+==== ========== ======================= ============================================================
+2    [95:0]     ``node_min``            FP32 minimum corner, x in [31:0], y in [63:32], z in [95:64]
+2    [119:96]   ``tag``                 node tag, returned in every result beat
+3    [95:0]     ``node_max``            FP32 maximum corner, packed as ``node_min``
+4    [39:0]     ``ref_addr``            byte address of the reference list, 32-byte aligned
+4    [63:40]    ``ref_count``           number of references
+4    [103:64]   ``vtx_base``            byte address of triangle 0, 4-byte aligned
+5    [39:0]     ``left_addr``           byte address of the left child list, 32-byte aligned
+5    [79:40]    ``right_addr``          byte address of the right child list, 32-byte aligned
+==== ========== ======================= ============================================================
+
+A type 2 beat always starts a new descriptor and drops a partial one. A
+beat of type 3, 4 or 5 that does not follow the beat before it in this
+order, and a beat of any other type, is accepted and dropped, and it also
+drops the partial descriptor. A configuration beat never drops it. A complete
+descriptor is queued. The builder holds one queued descriptor besides the
+node in flight, and ``cmd_ready`` is low while the queue is full.
+
+Memory formats
+--------------
+
+A reference is one 256-bit word, and a child reference has the same format.
+
+========== =========================================================
+Bits       Field
+========== =========================================================
+[31:0]     triangle index
+[63:32]    flags, copied unchanged to every child reference
+[95:64]    FP32 minimum x
+[127:96]   FP32 minimum y
+[159:128]  FP32 minimum z
+[191:160]  FP32 maximum x
+[223:192]  FP32 maximum y
+[255:224]  FP32 maximum z
+========== =========================================================
+
+Triangle ``i`` is nine FP32 words at byte address ``vtx_base + 36 * i``
+(modulo 2^40): vertex 0 x, y, z, vertex 1 x, y, z, vertex 2 x, y, z, each
+word little endian. Reference ``j`` of the list is at ``ref_addr + 32 * j``.
+Child references are written to ``left_addr + 32 * j`` and
+``right_addr + 32 * j``, and each child list keeps the order of the parent's
+reference list.
+
+Result port
+-----------
+
+A transfer takes place on a rising edge at which ``res_valid`` and
+``res_ready`` are both high. Every node that starts returns exactly six
+beats, in this order: one decision beat, then the children beat and four
+bounds beats. The decision beat is sent as soon as the decision is made,
+and the other five after the last write response of the node.
+
+Decision beat (type 8)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ================ =================================================================
+Bits        Field            Meaning
+=========== ================ =================================================================
+[127:124]   type             8
+[123:120]   ``status``       status code, see below
+[119:96]    ``tag``          node tag
+[95:94]     ``axis``         split axis, 0 = x, 1 = y, 2 = z
+[93:91]     ``plane``        split plane, 1 to 7
+[90]        ``spatial``      1 for a spatial split, 0 for an object split
+[89]        ``leaf``         1 when the SAH prefers a leaf (status 1)
+[88:73]     ``left_est``     left child count that the bins give
+[72:57]     ``right_est``    right child count that the bins give
+[56:16]     ``cost``         cost of the chosen candidate in the units of the specification
+=========== ================ =================================================================
+
+For a status other than 0 the fields ``axis`` to ``cost`` are zero, except
+``leaf``, which is 1 for status 1.
+
+Children and bounds beats (types 9 to 13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==== =========== ====================================================================
+Type Bits        Field
+==== =========== ====================================================================
+9    [123:120]   ``status``
+9    [119:96]    ``tag``
+9    [87:64]     ``left_count``, references written to the left list
+9    [63:40]     ``right_count``, references written to the right list
+9    [39:16]     ``duplicates``, straddlers written to both lists
+10   [95:0]      FP32 minimum corner of the left child, packed as ``node_min``
+11   [95:0]      FP32 maximum corner of the left child
+12   [95:0]      FP32 minimum corner of the right child
+13   [95:0]      FP32 maximum corner of the right child
+==== =========== ====================================================================
+
+Beats 10 to 13 carry the tag in [119:96] too, and their bits [123:120] are
+zero. The bounds of an empty child
+are +Inf for the minimum and -Inf for the maximum. For a status other than
+0 the counts are zero and the bounds are those of an empty child.
+
+Status codes
+~~~~~~~~~~~~
+
+==== =============== ========================================================= ========================
+Code Name            Cause                                                     Memory
+==== =============== ========================================================= ========================
+0    ``OK``          the node was split                                        both child lists written
+1    ``LEAF``        the best split costs as much as a leaf or more            nothing written
+2    ``NO_SPLIT``    no candidate has references on both sides                 nothing written
+3    ``EMPTY``       ``ref_count`` is 0                                        nothing read or written
+4    ``DEGENERATE``  a node bound is Inf or NaN, or minimum above maximum in   nothing read or written
+                     the FP32 order of the specification (+0 is above -0)
+5    ``OVERFLOW``    ``ref_count`` above 65535                                 nothing read or written
+6    ``ALIGN``       ``ref_addr``, ``left_addr`` or ``right_addr`` not 32-byte nothing read or written
+                     aligned, or ``vtx_base`` not 4-byte aligned
+7    ``READ_ERROR``  a read response was SLVERR or DECERR                      undefined past the last
+                                                                               write before the error
+8    ``WRITE_ERROR`` a write response was SLVERR or DECERR                     undefined
+==== =============== ========================================================= ========================
+
+Statuses 3 to 6 are found when the descriptor starts, and when several
+apply the lowest code is reported. The decision beat and
+the five other beats then follow at once. A read error during the binning
+pass ends the node in the same way, after every outstanding read has
+returned. A read error during the second pass of a large node, and a write
+error, are reported in the children beat, after every outstanding
+transaction has completed. The builder then accepts the next descriptor.
+
+AXI use
+-------
+
+Every read has ``arid`` 0 and every write ``awid`` 0, so responses return in
+order. Every burst is INCR with 32-byte beats (``axsize`` 5), ``axcache``
+4'b0011, ``axprot`` 0, ``axlock`` 0 and ``axqos`` 0. No burst crosses a 4 KB
+boundary.
+
+========================== ===================== ====================================================
+Transaction                Length                Address
+========================== ===================== ====================================================
+reference list read        1 to 16 beats         the next unread references, split at 4 KB
+triangle gather            2 beats               ``(vtx_base + 36 * i)`` rounded down to 32 bytes;
+                                                 two 1-beat reads when the beats lie in different
+                                                 4 KB pages
+child list write           1 to 16 beats         the next child references of one list, split at
+                                                 4 KB; ``wstrb`` all ones
+========================== ===================== ====================================================
+
+At most 64 read bursts and 8 write bursts are outstanding. A read is issued
+only when the buffers have room for its data, so ``m_axi_rready`` stays
+high in normal operation. The builder issues the AW of a burst before its
+first W beat. A node of up to 512 references is read completely during the
+binning pass, before the first write of that node, so child lists may
+overlap the reference list. A node of more than 512 references reads its
+reference list again during the partition pass, while child references
+are written. Its child lists must not overlap its reference list, or the
+result is undefined.
+
+Reset
+-----
+
+``por_n`` is the power-on reset. While it is low every register of the
+builder, the AXI port registers and the outstanding counts included, is
+reset. ``por_n`` must be low for at least four cycles after power-up, with
+the L2 port idle.
+
+``rst_n`` resets the builder's logic but not its AXI port registers or its
+outstanding counts, because the L2 crossbar is not reset with the builder.
+While ``rst_n`` is low, and afterwards until the AXI ports are idle:
+
+* a valid that is already high on AR, AW or W stays high with its payload
+  until it is accepted,
+* every write burst whose AW has been presented is completed with the
+  remaining W beats, which carry ``wstrb`` 0,
+* every R and B beat that is outstanding is accepted and discarded,
+* ``cmd_ready`` and ``res_valid`` are low, and no new transaction starts.
+
+Both resets pass through a two-flop synchronizer and one pipeline flop per
+unit. When ``rst_n`` and ``por_n`` are sampled high at rising edge 1 and
+nothing is outstanding, ``cmd_ready`` is first high after rising edge 4, so
+the first command beat can be taken at rising edge 5. With transactions
+outstanding, ``cmd_ready`` rises 4 cycles after the last of them has
+completed. The longest drain is set by the L2 port's latency, because the
+builder only waits for responses that it is owed.
+
+Decision latency
+----------------
+
+The split decision beat is presented (``res_valid`` high with the decision
+beat) at most 16 cycles after the node's last bin update. For a reference
+that straddles no bin plane on any axis, fetched while the binning pipeline
+is idle, its bin update takes place ``BIN_DEPTH`` = 9 cycles after the
+rising edge at which the second R beat of its triangle is taken. The
+decision latency of a node whose last reference is of this kind is therefore
+the number of cycles from that edge to the first edge with the decision
+beat valid, less 9.
+
+Ordering and conflicts
+----------------------
+
+* A configuration beat during a node applies to the next descriptor.
+* Two accesses to one buffer bank in one cycle: a write from the AXI read
+  data always goes ahead, and the read waits a cycle. This is not visible
+  at the ports except as latency.
+* Child lists overlapping the reference list: allowed for nodes of up to 512
+  references, undefined above.
+* Left and right child lists that overlap each other: the order of the
+  writes to a shared address is free.
+* A descriptor queued while a node is in flight starts after the node's
+  children beat has been sent.
+
+Scan
+----
+
+In scan shift mode ``scan_en`` is 1 and ``core_clk`` runs at 100 MHz. The
+16 chains run from ``scan_in[i]`` to ``scan_out[i]``, are balanced to within
+one flop, and invert, because the scan flops have only an inverted output.

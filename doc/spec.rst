@@ -1,0 +1,473 @@
+sbvh_builder specification
+==========================
+
+``sbvh_builder`` is the spatial-split BVH builder of one build engine. It
+takes one BVH node at a time from the build scheduler, bins the node's
+references into 3 x 8 object and spatial bins, chooses the cheapest of 42
+split candidates by the surface area heuristic (SAH), and writes the left
+and right child reference lists back to memory. It is hardened once as a
+flat ASAP7 block, closed at 900 ps, and instantiated four times. The ports,
+packets and AXI use are in the interface specification (Interface of
+sbvh_builder). The bit-exact reference model in ``model/`` implements every
+rule of this page, and the RTL matches it bit for bit.
+
+Node flow
+---------
+
+1. The command interface assembles a node descriptor. The node controller
+   takes it, applies a pending configuration, checks the statuses that a
+   descriptor alone decides (``EMPTY``, ``DEGENERATE``, ``OVERFLOW``,
+   ``ALIGN``) and starts the binning pass.
+2. Setup computes the node grid from the node bounds (a few cycles).
+3. Fetch reads the reference list into the reference buffer and gathers
+   each triangle into the vertex buffer. Setup reads both back in reference
+   order, converts the reference and its triangle to the node grid, and
+   emits one reference-axis per cycle. The plane dispatcher queues the
+   straddled planes and hands them to the clip lanes. Setup and the lanes
+   send their contributions to the bin file.
+4. The cycle after the last bin update, the SAH evaluator takes the bins one
+   axis per cycle and makes the decision. The decision beat is sent.
+5. The partition unit reads every reference back, classifies it, re-clips
+   the straddlers of a spatial split, and writes one child reference per
+   cycle into the output staging buffers. The AXI write engine drains them
+   to the child lists. After the last write response the result interface
+   sends the children and bounds beats.
+6. A node of more than 512 references recycles the buffer slots during
+   binning. In the partition pass fetch reads the reference list again and
+   gathers only the triangles of straddlers of a spatial split.
+
+Node grid
+---------
+
+Each axis ``a`` of the node gets its own power-of-two grid. A grid unit is
+``2^e_a``, and grid coordinate ``q`` of a value ``v`` is
+``floor(v / 2^e_a) - o_a`` (or ``ceil`` for an upper bound). The grid is
+the smallest power-of-two grid on which the node spans at most 65535 units.
+
+FP32 values are read exactly, denormals included. Let ``bexp(v)`` be the
+biased exponent field, with ``max(bexp, 1)`` used for a denormal.
+
+1. ``E_a = max(bexp(node_min_a), bexp(node_max_a))`` and
+   ``e0 = E_a - 166``. Every value of the node then gives
+   ``|v / 2^e0| < 2^40``.
+2. ``A = floor(node_min_a / 2^e0)``, ``B = ceil(node_max_a / 2^e0)`` and
+   ``D = B - A``.
+3. ``s1 = max(0, bitlength(D) - 16)``. The shift ``s`` is ``s1`` if
+   ``ceil(B / 2^s1) - floor(A / 2^s1) <= 65535``, else ``s1 + 1``.
+4. ``e_a = e0 + s`` and ``o_a = floor(A / 2^s)``.
+
+For any FP32 value ``v``, ``F(v) = floor(v / 2^e_a)`` and
+``C(v) = ceil(v / 2^e_a)``, saturated to the 42-bit signed range. An Inf or
+NaN gives the saturated value of its sign. The grid
+takes the node to ``q`` from 0 to at most 65535, in 1024 cells of 64 units.
+The cell of ``q`` is ``q >> 6``, and the bin of ``q`` is ``q >> 13``. Bin
+plane ``k`` (1 to 7) lies at ``q = 8192 k``, which is cell ``128 k``.
+
+The grid has 4 to 8 bins across the node on each axis, because the node can
+cover as little as half of the power-of-two range. This loses some SAH
+resolution and makes the conversion a shift and a subtraction, with no
+divider or multiplier.
+
+Reference conversion
+~~~~~~~~~~~~~~~~~~~~
+
+For reference bounds ``rmin``, ``rmax`` and triangle vertices ``v0``, ``v1``,
+``v2``, on each axis:
+
+* ``rlo = clamp(F(rmin) - o, 0, 65535)``, ``rhi = clamp(C(rmax) - o, 0, 65535)``,
+  and ``rhi = rlo`` where ``rhi < rlo``.
+* ``entry = rlo >> 13``, ``exit = rhi >> 13``, centroid bin
+  ``((rlo + rhi) >> 1) >> 13``. The reference straddles planes
+  ``entry + 1`` to ``exit``.
+* The reference box in cells is ``[rlo >> 6, rhi >> 6]``.
+* Vertex ``vq = F(v) - o``. If any ``vq`` of the triangle lies outside
+  ``[-2^17, 2^17 - 1]`` on any axis, the triangle is *wide*. A vertex cell
+  is ``vc = clamp(vq, -2^17, 2^17 - 1) >>> 6`` (12 bits, signed). A true
+  vertex lies in ``[vc, vc + 1)`` cells.
+* ``low_cut = min(vq) < rlo`` and ``high_cut = max(vq) >= rhi``, on the
+  axis in question. A cut face means that the triangle may reach past the
+  reference box there, because an earlier split has cut the reference.
+
+A wide triangle has a vertex more than one node extent outside the node. It
+is binned and partitioned from its reference box alone, which is outward
+but loose.
+
+Boxes in cells
+~~~~~~~~~~~~~~
+
+A cell box holds ``lo`` and ``hi`` (10 bits) on each axis. The empty box is
+``lo = 1023`` and ``hi = 0`` on every axis, so that the union by minimum
+and maximum leaves any box unchanged. A box with ``lo > hi`` on any axis is
+empty.
+
+Bin contents
+------------
+
+Each of the 24 bins (axis, bin index 0 to 7) holds:
+
+============== ====== =====================================================
+Field          Bits   Content
+============== ====== =====================================================
+object box     60     union of the boxes of references whose centroid bin
+                      is this bin
+object count   16     number of those references
+piece box      60     union of the clipped pieces of all references in this
+                      bin's slab
+entry count    16     references whose entry bin is this bin
+exit count     16     references whose exit bin is this bin
+============== ====== =====================================================
+
+For every reference-axis, setup adds the reference box to its centroid bin,
+counts the entry and exit bins, and, when ``entry = exit``, adds the
+reference box as the piece of that one bin.
+
+For every straddled plane ``k`` a clip lane computes the segment where the
+triangle crosses the plane, and returns a left piece for bin ``k - 1`` and a
+right piece for bin ``k``:
+
+* left piece: the segment, the vertices whose bin on this axis is ``k - 1``,
+  and, when ``k - 1 = entry`` and ``low_cut``, the low face, which is the
+  reference box with this axis limited to ``[rlo >> 6, min(rhi >> 6, 128 entry + 128)]``,
+* right piece: the segment, the vertices whose bin is ``k``, and, when
+  ``k = exit`` and ``high_cut``, the high face, which is the reference box
+  with this axis limited to ``[max(rlo >> 6, 128 exit), rhi >> 6]``,
+* both pieces clamped to the reference box: ``lo`` and ``hi`` of each axis
+  are each limited to the reference box's range on that axis, so a piece
+  beside the box becomes a face of it. A piece to which nothing contributes
+  stays empty.
+
+A vertex's bin is ``vc >> 7`` when ``0 <= vc <= 1023``, and it has none
+otherwise. For a wide triangle the left piece is the reference box with this
+axis limited to ``[max(rlo >> 6, 128 k - 128), 128 k]``, and the right piece
+is the reference box limited to ``[128 k, min(rhi >> 6, 128 k + 128)]``.
+
+Each slab's piece is then the box of the triangle's part in the slab,
+clamped to the reference box, and is outward.
+
+Clipping
+~~~~~~~~
+
+A lane works in cells with 5 fraction bits. The clip axis is ``a`` and the
+plane is at ``P = 128 k``. Because a true vertex lies in
+``[vc, vc + 1)``, the triangle's true crossing lies where the edges through
+the vertex cells have ``x`` in the window ``(P - 1, P]``.
+
+1. Sort the vertices by their cell on axis ``a``, ties by vertex number:
+   ``u0 <= u1 <= u2``.
+2. If ``u2 <= P - 1`` or ``u0 > P``, the segment is empty.
+3. If ``P - 1 < u1 <= P``, the segment's box on the other two axes is the
+   box of the three vertex cells.
+4. Otherwise the two edges are ``(u0, u2)`` and, if ``u1 > P``, ``(u0, u1)``,
+   else ``(u1, u2)``. Each edge runs from its lower end ``A`` to its upper
+   end ``B`` on axis ``a``. Five times, ``M = (A + B) / 2`` exactly; if
+   ``M.a <= P - 1`` then ``A = M``, else if ``M.a > P`` then ``B = M``, else
+   both stay. The segment's box on the other two axes is the box of the four
+   end points, with ``lo`` rounded down to a cell and ``hi`` rounded up.
+5. The segment's range on axis ``a`` is ``[P, P]``.
+
+The window is what makes the crossing outward on steep edges, where a
+vertex's rounding moves the crossing along the other axes by far more than
+a cell. When the midpoint falls inside the window the edge stops shrinking.
+Because vertex cells and planes are integers, a midpoint often lands on the
+plane within the first two steps, and the segment is then much looser than
+five steps would give (in the R4 triangle, y 0 to 4 against a true 0.5 to
+3.5). This costs SAH quality only. Bisecting each edge twice, against
+``P - 1`` and against ``P``, would be tighter at twice the lane's bisection
+logic.
+
+SAH evaluation
+--------------
+
+The surface area and cost arithmetic is reduced in precision, so that the
+multipliers are 6 by 6 and 8 by 8 bits. ``T6(x)`` and ``T8(x)`` clear every
+bit of ``x`` below its 6 or 8 most significant bits.
+
+* Extent on an axis: ``d = hi - lo + 1`` cells (1 to 1024).
+* Area of a box: ``A(box) = T8(T6(dx) T6(dy) + T6(dy) T6(dz) + T6(dz) T6(dx))``,
+  and 0 for an empty box. This is half the surface area, since the factor
+  two is common to every candidate.
+* Candidate cost: ``C = A(L) T8(NL) + A(R) T8(NR)``.
+
+For plane ``k`` on axis ``a``, the object candidate has ``L`` the union of
+the object boxes of bins 0 to ``k - 1``, ``R`` that of bins ``k`` to 7, and
+``NL`` and ``NR`` the sums of the object counts. The spatial candidate has
+``L`` and ``R`` from the piece boxes, ``NL`` the sum of entry counts of bins
+0 to ``k - 1`` and ``NR`` the sum of exit counts of bins ``k`` to 7. A
+candidate is valid when ``NL > 0`` and ``NR > 0``.
+
+The best object candidate and the best spatial candidate are the valid ones
+with the least cost, ties to the lower axis and then the lower plane.
+``N`` is the sum of the object counts, ``A_P`` the area of the union of all
+object boxes, and ``V`` the area of ``L`` intersected with ``R`` for the
+best object candidate. The spatial split is taken when all of these hold:
+
+* a valid spatial candidate exists and, if a valid object candidate
+  exists, its cost is lower,
+* if a valid object candidate exists, ``V * 65536 > overlap_threshold * A_P``,
+* its duplicates ``NL + NR - N`` fit the remaining duplicate budget,
+* ``NL + NR <= 65535``, because child counts are 16 bits.
+
+Otherwise the best object candidate is taken. With no valid candidate the
+status is ``NO_SPLIT``. With the chosen cost ``C*``, the split cost is
+``T8(T8(trav_cost) A_P) + T8(T8(isect_cost) T8(C*))`` and the leaf cost is
+``T8(T8(isect_cost) T8(T8(N) A_P))``. The status is ``LEAF`` when the split
+cost is not below the leaf cost.
+
+Decision pipeline
+~~~~~~~~~~~~~~~~~
+
+The bins of one axis (8 x 168 bits = 1,344 bits) are taken per cycle, so
+the three axes enter on successive cycles.
+
+====== ============================================================
+Cycle  Step
+====== ============================================================
+0      last bin update
+1      axis x taken (y at 2, z at 3)
+2-3    prefix and suffix sweeps of boxes and counts
+4-5    areas of the 28 candidate boxes
+6-7    cost multiplies and sums
+8      best object and best spatial of the axis
+9      running best over the axes, after axis z at cycle 10
+11-12  overlap area of the best object candidate, leaf and split costs
+13     threshold, budget, overflow and leaf rules
+14     decision beat formed
+15     decision beat in the port register
+====== ============================================================
+
+That is 15 cycles against the 16 that the interface allows. An assertion in
+the RTL checks the bound on every node.
+
+Partition
+---------
+
+The partition unit classifies every reference on the split axis with the
+grid conversion of setup. For an object split a reference goes left when
+its centroid bin is below the plane. For a spatial split it goes left when
+its exit bin is below the plane, right when its entry bin is at or above
+the plane, and otherwise it straddles.
+
+A straddler is placed whole on one side when that costs less. With ``B``
+the reference box in cells, and ``L``, ``R``, ``NL`` and ``NR`` of the chosen
+spatial candidate:
+
+* ``C0 = A(L) T8(NL) + A(R) T8(NR)``,
+* ``C1 = A(L + B) T8(NL) + A(R) T8(NR - 1)``, the reference whole on the left,
+* ``C2 = A(L) T8(NL - 1) + A(R + B) T8(NR)``, the reference whole on the right.
+
+If ``C1 < C0`` and ``C1 <= C2`` it goes whole to the left, else if
+``C2 < C0`` whole to the right, else it is split. ``NL`` and ``NR`` stay as
+the bins gave them for the whole node.
+
+A split straddler gives two child references. The left box in cells is the
+union of the segment at the plane (as a lane computes it, in cells 0 to
+1023) and the vertices
+with ``vc < P`` on the split axis; the right one the segment and the vertices
+with ``vc >= P``. These boxes stay in signed 12-bit cells and are not
+clamped before the conversion. For a wide triangle each side is the
+reference box limited at the plane. Each box is converted to FP32, rounded outward: a ``lo`` cell
+``c`` gives ``(o + 64 c) 2^e`` rounded down, a ``hi`` cell ``c`` gives
+``(o + 64 c + 64) 2^e`` rounded up, and on the split axis the plane gives
+``(o + 8192 k) 2^e``, rounded up as the left maximum and down as the right
+minimum. Each child's FP32 box is then intersected with the reference's
+bounds. If the left box is empty the reference goes whole to the right,
+otherwise if the right box is empty it goes whole to the left, and it
+counts as placed whole.
+
+A reference placed whole keeps its bounds. A child reference keeps the
+triangle index and flags. Minimum and maximum of FP32 values use the order
+of the bit patterns read as sign and magnitude, so -0 is below +0 and a NaN
+lies beyond the Inf of its sign. The outward conversion rounds as IEEE 754
+rounds toward +Inf or -Inf, and an exact zero gives +0.
+The child bounds in the result are the union of the child references on
+each side. The duplicates are the straddlers that were split, and they are
+taken from the remaining duplicate budget, which stops at zero. A node
+whose children beat has a status other than ``OK`` leaves the budget
+unchanged.
+
+Partition writes one child reference per cycle into one of the two staging
+buffers, the left children from entry 0 upwards and the right children from
+entry 63 downwards. When a buffer is full or the node ends, the write engine
+drains it as at most two runs of bursts while partition fills the other.
+
+Buffers
+-------
+
+============== ============================ ================================================
+Buffer         Macros                       Organisation
+============== ============================ ================================================
+reference      4 x fakeram_256x128          2 banks by slot bit 0, each two macros wide
+vertex         4 x fakeram_256x128,         2 banks by slot bit 0, each 128 + 128 + 32 bits
+               2 x fakeram7_256x32
+staging        2 x fakeram7_64x256          ping-pong, 64 child references each
+============== ============================ ================================================
+
+Reference ``j`` of a node uses slot ``j mod 512`` of both the reference and
+the vertex buffer. The address of a slot in its bank is ``slot[8:1]``. The
+read data of every macro is registered beside the macro.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Fetch writes both buffers straight from the read data and never waits, so a
+write always goes ahead. A read from setup or partition is granted in a
+cycle in which its bank is not written, and waits otherwise. Because
+consecutive slots alternate between the banks, a waiting read is granted
+within two cycles. Per reference the binning pass makes one write and one
+read of each buffer, against three cycles of setup time.
+
+Slot credits
+~~~~~~~~~~~~
+
+Fetch counts the references that are in the buffers (reference and, where
+gathered, triangle), and the reader counts the references it has finished
+with. Fetch issues the read of reference ``j`` only when ``j`` is less than
+512 plus the reader's count, so a slot is never overwritten before it is
+read, and R data never has to wait.
+
+Plane queue
+~~~~~~~~~~~
+
+The dispatcher holds the triangles of the references in flight once, in a
+store of 8 entries, and queues up to 32 planes, each a store index, an axis
+and a plane. It hands up to ``LANES`` planes per cycle to the lanes, in
+order. Setup waits when the queue or the store cannot take the next
+reference-axis. A record's planes reach the lanes at the earliest in the
+cycle after the record is taken. A reference holds a store entry from its
+first reference-axis record until its last plane has been handed to a lane.
+
+The cycle model (``model/cycle_model.py``) gives the binning rate against
+the queue and store depths. With planes uniform from 1 to 7 at ``LANES`` = 4
+it gives 0.886, 0.961 and 0.983 reference-axes per cycle at 8, 16 and 32
+queue entries. With the workload's spread (binomial over 0 to 7, averaging
+``LANES``) and 32 entries it gives 0.98 or more for every ``LANES`` from 1
+to 6.
+
+Size
+----
+
+``LANES`` sets the number of clip lanes (1 to 6). The unit estimates below
+are replaced by the counts of the first synthesis, in the run records.
+
+============== ===================================== ==================
+Unit           Function                              Estimate
+============== ===================================== ==================
+cmd_if, res_if port flops, packets, configuration      3,000
+node_ctrl      node sequencing, status, budget         2,000
+axi_rd, axi_wr port flops, skid and elastic buffers    7,000
+fetch          list reads, gathers, credits            4,000
+setup          grid, conversion, bins, plane records   10,000
+plane_dispatch plane queue, triangle store             3,000
+clip_lane      clip against one plane per cycle        5,000 each
+bin_file       24 bins, pre-merge, combine             22,000 + 5,000 per lane
+sah_eval       sweeps, areas, costs, rules             18,000
+partition      classify, re-clip, unsplit, FP32        12,000
+============== ===================================== ==================
+
+Clocking and reset
+------------------
+
+There is one clock, ``core_clk``. Registers are grouped behind clock gates
+(wrapper ``clock_gate``) by unit: each lane, the SAH evaluator, the
+partition unit and the bin file are clocked only while they have work or
+are in reset. Every gate's enable includes its unit's reset, so that a
+synchronous reset reaches the registers behind a closed gate.
+
+``por_n`` and ``rst_n`` each pass a two-flop synchronizer (wrapper
+``sync_2ff``). ``por_n`` low also holds the builder reset. The synchronized
+resets are replicated by one flop per unit and applied synchronously. The
+AXI port registers and outstanding counts are reset by the power-on reset
+alone, so that a builder reset drains the port (interface specification,
+Reset).
+
+Scan uses the SDFH flop, which has only an inverted output, in 16 chains
+balanced to within one flop and stitched by placement. ``scan_en`` drives
+the SE pin of every clock gate. The scan ports stand in the RTL, with the
+outputs tied low, and the chains are inserted after placement.
+
+Unit interfaces
+---------------
+
+The units talk through the records of ``rtl/sbvh_pkg.sv``. A pair
+``x_valid``/``x_ready`` is a valid/ready handshake, and a signal without
+ready is a one-cycle valid that the receiver always takes. Every unit has
+``clk`` and an active-high synchronous reset ``rst`` from its own reset flop.
+The AXI engines also get ``por``, the power-on reset.
+
+============================ ======================== =================================================================
+From, to                     Signals                  Meaning
+============================ ======================== =================================================================
+cmd_if to node_ctrl          ``desc_valid/ready``,    queued descriptor
+                             ``desc`` (``desc_t``)
+cmd_if to node_ctrl          ``cfg`` (``cfg_t``),     pending configuration; ``cfg_take`` from node_ctrl applies it
+                             ``cfg_pending``,
+                             ``cfg_take``
+node_ctrl to setup           ``grid_start``,          compute the grid of ``node_min``/``node_max``; ``grid_done`` pulses
+                             ``grid_done``, ``grid``  with ``grid`` (``grid_t``) valid until the next start
+node_ctrl to fetch           ``fetch_start``,         pass 0 binning, 1 partition of a large node; ``fetch_done`` when every
+                             ``fetch_pass``,          read of the pass has returned; ``fetch_error`` with it on SLVERR or
+                             ``fetch_done``,          DECERR
+                             ``fetch_error``
+fetch to reader              ``avail_count[23:0]``    references of the pass that are in the buffers
+reader to fetch              ``used_count[23:0]``     references of the pass that the reader has finished with
+fetch to axi_rd              ``ar_valid/ready``,      read burst
+                             ``ar_addr[39:0]``,
+                             ``ar_len[7:0]``
+axi_rd to fetch              ``r_valid``, ``r_data``, read beat, always taken
+                             ``r_last``, ``r_resp``
+fetch to buffers             ``ref_wr_en``,           write of a slot; writes always go ahead
+                             ``ref_wr_slot[8:0]``,
+                             ``ref_wr_data[255:0]``,
+                             ``vtx_wr_en``,
+                             ``vtx_wr_slot[8:0]``,
+                             ``vtx_wr_data[287:0]``
+reader to buffers            ``rd_req``, ``rd_slot``, read; ``rd_gnt`` in the same cycle when the bank is free;
+                             ``rd_gnt``,              ``rd_data_valid`` two cycles after the grant
+                             ``rd_data_valid``,
+                             ``rd_data``
+setup to bin_file            ``bin_valid``,           reference-axis record, taken every cycle it is valid
+                             ``bin_rec`` (``bin_rec_t``)
+setup to plane_dispatch      ``plane_valid/ready``,   reference-axis record; setup sends ``bin_rec`` only in the cycle
+                             ``plane_rec``            that the dispatcher takes ``plane_rec``
+                             (``plane_rec_t``)
+plane_dispatch to lane i     ``lane_valid[i]``,       one plane per lane per cycle
+                             ``lane_in[i]``
+                             (``lane_in_t``)
+lane i to bin_file           ``piece_valid[i]``,      left and right pieces, ``CLIP_LATENCY`` = 4 cycles after the input
+                             ``piece[i]``
+                             (``lane_out_t``)
+setup, dispatcher, lanes     ``setup_done``,          setup has emitted the node's last reference-axis; the dispatcher
+to bin_file                  ``dispatch_idle``,       and the lanes hold nothing
+                             ``lanes_idle``
+bin_file to sah_eval         ``bin_done``             pulse in the cycle after the last bin update
+sah_eval to bin_file         ``bin_read_axis[1:0]``   axis whose bins ``bin_axis`` (``bin_axis_t``) gives in the next
+                             ``bin_axis``             cycle, from a register
+node_ctrl to sah_eval        ``cfg``,                 the node's configuration and remaining duplicate budget
+                             ``budget[23:0]``
+sah_eval to node_ctrl        ``decision_valid``,      pulse with the decision, at most 12 cycles after ``bin_done``
+                             ``decision``
+                             (``decision_t``)
+node_ctrl to partition       ``part_start``,          start the partition pass with the decision and grid; ``part_done``
+                             ``part_done``,           after the last staging segment is handed over
+                             ``left_count``,
+                             ``right_count``,
+                             ``duplicates``,
+                             ``child_min/max[1:0]``
+partition to staging         ``stg_wr_en``,           write of one child reference
+                             ``stg_wr_buf``,
+                             ``stg_wr_index[5:0]``,
+                             ``stg_wr_data[255:0]``
+partition to axi_wr          ``seg_valid/ready``,     drain staging buffer ``seg_buf``: ``seg_left`` entries from 0
+                             ``seg_buf``,             up to ``seg_left_addr``, ``seg_right`` entries from 63 down to
+                             ``seg_left[6:0]``,       ``seg_right_addr``; ``seg_free[1:0]`` pulses when a buffer has been
+                             ``seg_right[6:0]``,      read out
+                             ``seg_left_addr``,
+                             ``seg_right_addr``,
+                             ``seg_free``
+axi_wr to node_ctrl          ``wr_idle``,             every burst written and its B received; ``wr_error`` sticky for the
+                             ``wr_error``             node, cleared by ``part_start``
+node_ctrl to res_if          ``res_push``,            one result beat into the result queue of 8 beats, at ``res_valid``
+                             ``res_beat[127:0]``,     the next cycle when the queue is empty; ``res_space`` when 6 fit
+                             ``res_space``
+axi engines to cmd_if        ``axi_idle``             nothing outstanding; ``cmd_ready`` stays low until it is high
+============================ ======================== =================================================================
