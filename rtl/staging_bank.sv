@@ -1,0 +1,21 @@
+// Staging buffer bank
+
+module staging_bank (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  sram_64x256 u_sram0 (
+    .clk   (clk),
+    .ce    (ce),
+    .we    (we),
+    .addr  (addr),
+    .wdata (wdata),
+    .rdata (rdata)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// Simulation model of fakeram7_64x256
+
+module fakeram7_64x256 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0]    addr_in,
+  input  logic [255:0]  wd_in,
+  output logic [255:0]  rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // Write replaces the whole word, because the macro has no write mask.
+  // rd_out is unknown after every cycle without a read (ce_in low or a
+  // write), so that a reader sampling it at the wrong time is caught.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
