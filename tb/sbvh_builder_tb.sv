@@ -496,7 +496,17 @@ module sbvh_builder_tb;
   endtask
 
   // Choose the node for an error of the given kind, or -1 when the case has none.
+  // A second-pass read error falls back to a binning read error on a case
+  // without a large node. The fallback is a second call, not recursion,
+  // because split C++ output of the simulator cannot build a recursive function.
   function automatic int error_node(input int kind);
+    int chosen;
+    chosen = error_node_of(kind);
+    if (kind == 1 && chosen < 0) chosen = error_node_of(0);
+    return chosen;
+  endfunction
+
+  function automatic int error_node_of(input int kind);
     int found;
     int skip;
     if (error_choice >= 0 && error_choice < num_nodes) return error_choice;
@@ -510,7 +520,6 @@ module sbvh_builder_tb;
       if (found == skip) return n;
       found++;
     end
-    if (kind == 1) return error_node(0);
     return -1;
   endfunction
 
