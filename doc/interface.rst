@@ -269,11 +269,11 @@ Decision latency
 The split decision beat is presented (``res_valid`` high with the decision
 beat) at most 16 cycles after the node's last bin update. For a reference
 that straddles no bin plane on any axis, fetched while the binning pipeline
-is idle, its bin update takes place ``BIN_DEPTH`` = 9 cycles after the
+is idle, its bin update takes place ``BIN_DEPTH`` = 16 cycles after the
 rising edge at which the second R beat of its triangle is taken. The
 decision latency of a node whose last reference is of this kind is therefore
 the number of cycles from that edge to the first edge with the decision
-beat valid, less 9.
+beat valid, less 16.
 
 Ordering and conflicts
 ----------------------

@@ -1,0 +1,497 @@
+// Reference setup
+
+module setup
+  import sbvh_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // node
+  input  fp32_t [2:0]   node_min,
+  input  fp32_t [2:0]   node_max,
+  input  logic [23:0]   ref_count,
+  input  logic          grid_start,
+  output logic          grid_done,
+  output grid_t         grid,
+  input  logic          pass_start,
+  input  logic          pass,
+
+  // slot credits
+  input  logic [23:0]   avail_count,
+  output logic [23:0]   used_count,
+
+  // reference buffer reader
+  output logic          ref_rd_req,
+  output logic [8:0]    ref_rd_slot,
+  input  logic          ref_rd_gnt,
+  input  logic          ref_rd_data_valid,
+  input  logic [255:0]  ref_rd_data,
+
+  // vertex buffer reader
+  output logic          vtx_rd_req,
+  output logic [8:0]    vtx_rd_slot,
+  input  logic          vtx_rd_gnt,
+  input  logic          vtx_rd_data_valid,
+  input  logic [287:0]  vtx_rd_data,
+
+  // reference-axis records
+  output logic          bin_valid,
+  output bin_rec_t      bin_rec,
+  output logic          plane_valid,
+  input  logic          plane_ready,
+  output plane_rec_t    plane_rec,
+  output logic          setup_done
+);
+
+  localparam int RECORDS = 3;
+
+  localparam logic signed [41:0] GRID_TOP = 42'sd65535;
+  localparam logic signed [41:0] VERTEX_LOW = -42'sd131072;
+  localparam logic signed [41:0] VERTEX_HIGH = 42'sd131071;
+
+  // one converted axis of a reference
+  typedef struct packed {
+    logic [2:0]    entry_bin;
+    logic [2:0]    exit_bin;
+    logic [2:0]    centroid_bin;
+    cell_t         lo;
+    cell_t         hi;
+    logic          low_cut;
+    logic          high_cut;
+    logic          wide;
+    vcell_t [2:0]  vertex;
+  } axis_rec_t;
+
+  // converter outputs of one value
+  typedef struct packed {
+    logic          negative;
+    logic          big;
+    logic [41:0]   whole;
+    logic          increment;
+  } scaled_t;
+
+  logic                 running;
+  logic [23:0]          total;
+
+  // buffered reads, two references deep
+  fp32_t [5:0]          raw_bounds [2];
+  fp32_t [8:0]          raw_vertex [2];
+  logic [1:0]           ref_reserved;
+  logic [1:0]           ref_full;
+  logic [1:0]           vtx_reserved;
+  logic [1:0]           vtx_full;
+  logic                 ref_return;
+  logic                 vtx_return;
+  logic [23:0]          ref_index;
+  logic [23:0]          vtx_index;
+  logic                 ref_granted;
+  logic                 vtx_granted;
+  logic [23:0]          ref_index_next;
+  logic [23:0]          vtx_index_next;
+  logic [1:0]           release_raw;
+  logic [1:0]           ref_reserved_next;
+  logic [1:0]           ref_full_next;
+  logic [1:0]           ref_filled;
+  logic [1:0]           vtx_filled;
+  logic [1:0]           vtx_reserved_next;
+  logic [1:0]           vtx_full_next;
+
+  // conversion, one axis a cycle
+  logic                 conv_valid;
+  logic                 conv_grid;
+  logic [1:0]           conv_axis;
+  logic                 conv_raw;
+  logic [1:0]           conv_slot;
+  logic                 next_raw;
+  logic                 conv_start;
+  logic [1:0]           record_tail;
+  logic [1:0]           record_head;
+  logic [1:0]           record_count;
+  logic                 record_room;
+  scaled_t [4:0]        scaled_next;
+  fp32_t [4:0]          conv_value;
+
+  logic                 valid_s1;
+  logic                 grid_s1;
+  logic [1:0]           axis_s1;
+  logic [1:0]           slot_s1;
+  scaled_t [4:0]        scaled_s1;
+  logic signed [41:0]   q_next [5];
+
+  logic                 valid_s2;
+  logic [1:0]           axis_s2;
+  logic [1:0]           slot_s2;
+  logic [15:0]          low_s2;
+  logic [15:0]          high_s2;
+  logic signed [17:0]   vertex_s2 [3];
+  logic [2:0]           outside_s2;
+  logic [15:0]          bound_clamped [2];
+  logic signed [17:0]   vertex_clamped [3];
+  logic [2:0]           outside;
+  axis_rec_t            axis_next;
+
+  // converted references waiting to be sent
+  axis_rec_t [2:0]      record [RECORDS];
+  logic [RECORDS-1:0]   complete;
+  logic [1:0]           emit_axis;
+  logic [23:0]          emitted;
+  logic                 take;
+  logic                 last_take;
+  axis_rec_t            emit_rec;
+
+  // node grid, from the converters while no pass runs
+  grid_calc u_grid (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (grid_start),
+    .node_min    (node_min),
+    .node_max    (node_max),
+    .value_valid (valid_s1 & grid_s1),
+    .value_axis  (axis_s1),
+    .low_value   (q_next[0]),
+    .high_value  (q_next[1]),
+    .done        (grid_done),
+    .grid        (grid)
+  );
+
+  // follow the binning pass
+  assign take = plane_valid & plane_ready;
+  assign last_take = take & (emit_axis == 2'd2) & (emitted + 24'd1 == total);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      setup_done <= 1'b0;
+      total <= '0;
+    end else if (pass_start) begin
+      running <= ~pass & (ref_count != 24'd0);
+      setup_done <= ~pass & (ref_count == 24'd0);
+      total <= ref_count;
+    end else if (last_take) begin
+      running <= 1'b0;
+      setup_done <= 1'b1;
+    end
+  end
+
+  // reads of the next references, while a raw entry is free
+  assign ref_granted = ref_rd_req & ref_rd_gnt;
+  assign vtx_granted = vtx_rd_req & vtx_rd_gnt;
+  assign ref_index_next = ref_index + {23'd0, ref_granted};
+  assign vtx_index_next = vtx_index + {23'd0, vtx_granted};
+
+  for (genvar e = 0; e < 2; e++) begin : g_raw_state
+    assign release_raw[e] = conv_start & (next_raw == e[0]);
+    assign ref_reserved_next[e] = (ref_reserved[e] | (ref_granted & (ref_index[0] == e[0]))) & ~release_raw[e];
+    assign vtx_reserved_next[e] = (vtx_reserved[e] | (vtx_granted & (vtx_index[0] == e[0]))) & ~release_raw[e];
+    assign ref_filled[e] = ref_full[e] | (ref_rd_data_valid & (ref_return == e[0]));
+    assign vtx_filled[e] = vtx_full[e] | (vtx_rd_data_valid & (vtx_return == e[0]));
+    assign ref_full_next[e] = ref_filled[e] & ~release_raw[e];
+    assign vtx_full_next[e] = vtx_filled[e] & ~release_raw[e];
+  end
+
+  // The request waits one cycle after the pass starts, so that the slot
+  // count of the previous pass is never used.
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      ref_index <= '0;
+      vtx_index <= '0;
+      ref_rd_req <= 1'b0;
+      vtx_rd_req <= 1'b0;
+      ref_rd_slot <= '0;
+      vtx_rd_slot <= '0;
+      ref_reserved <= '0;
+      vtx_reserved <= '0;
+      ref_full <= '0;
+      vtx_full <= '0;
+      ref_return <= 1'b0;
+      vtx_return <= 1'b0;
+    end else begin
+      ref_index <= ref_index_next;
+      vtx_index <= vtx_index_next;
+      ref_rd_req <= running & (ref_index_next < total) & (ref_index_next < avail_count)
+                  & ~ref_reserved_next[ref_index_next[0]];
+      vtx_rd_req <= running & (vtx_index_next < total) & (vtx_index_next < avail_count)
+                  & ~vtx_reserved_next[vtx_index_next[0]];
+      ref_rd_slot <= ref_index_next[8:0];
+      vtx_rd_slot <= vtx_index_next[8:0];
+      ref_reserved <= ref_reserved_next;
+      vtx_reserved <= vtx_reserved_next;
+      ref_full <= ref_full_next;
+      vtx_full <= vtx_full_next;
+      ref_return <= ref_return ^ ref_rd_data_valid;
+      vtx_return <= vtx_return ^ vtx_rd_data_valid;
+    end
+  end
+
+  // capture returned reads, or the node bounds for the grid
+  // Each raw entry has its own clock gate in place of a load multiplexer.
+  for (genvar e = 0; e < 2; e++) begin : g_raw
+    logic         bounds_clk;
+    logic         vertex_clk;
+    fp32_t [5:0]  bounds;
+    fp32_t [8:0]  vertex;
+
+    clock_gate u_bounds_gate (
+      .clk         (clk),
+      .enable      ((ref_rd_data_valid & (ref_return == e[0])) | (grid_start & (e == 0)) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (bounds_clk)
+    );
+
+    clock_gate u_vertex_gate (
+      .clk         (clk),
+      .enable      ((vtx_rd_data_valid & (vtx_return == e[0])) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (vertex_clk)
+    );
+
+    always_ff @(posedge bounds_clk) begin
+      if (grid_start) begin
+        bounds <= {node_max, node_min};
+      end else begin
+        bounds <= ref_rd_data[255:64];
+      end
+    end
+
+    always_ff @(posedge vertex_clk) begin
+      vertex <= vtx_rd_data;
+    end
+
+    assign raw_bounds[e] = bounds;
+    assign raw_vertex[e] = vertex;
+  end
+
+  // start a reference once both reads are in and a record entry is free
+  // The room comes from the registered count alone, to keep plane_ready off
+  // this path.
+  assign record_room = (record_count != 2'(RECORDS));
+  assign conv_start = (~conv_valid | (conv_axis == 2'd2)) & ref_filled[next_raw] & vtx_filled[next_raw]
+                    & record_room;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      conv_valid <= 1'b0;
+      conv_grid <= 1'b0;
+      conv_axis <= 2'd0;
+      conv_raw <= 1'b0;
+      conv_slot <= 2'd0;
+      next_raw <= 1'b0;
+      record_tail <= 2'd0;
+      used_count <= '0;
+    end else if (grid_start) begin
+      conv_valid <= 1'b1;
+      conv_grid <= 1'b1;
+      conv_axis <= 2'd0;
+      conv_raw <= 1'b0;
+    end else if (conv_start) begin
+      conv_valid <= 1'b1;
+      conv_grid <= 1'b0;
+      conv_axis <= 2'd0;
+      conv_raw <= next_raw;
+      conv_slot <= record_tail;
+      next_raw <= ~next_raw;
+      record_tail <= (record_tail == 2'(RECORDS - 1)) ? 2'd0 : record_tail + 2'd1;
+      used_count <= used_count + 24'd1;
+    end else if (conv_valid) begin
+      conv_valid <= (conv_axis != 2'd2);
+      conv_grid <= conv_grid & (conv_axis != 2'd2);
+      conv_axis <= conv_axis + 2'd1;
+    end
+  end
+
+  // scale the five values of one axis
+  assign conv_value[0] = raw_bounds[conv_raw][conv_axis];
+  assign conv_value[1] = raw_bounds[conv_raw][3 + conv_axis];
+  assign conv_value[2] = raw_vertex[conv_raw][conv_axis];
+  assign conv_value[3] = raw_vertex[conv_raw][3 + conv_axis];
+  assign conv_value[4] = raw_vertex[conv_raw][6 + conv_axis];
+
+  for (genvar c = 0; c < 5; c++) begin : g_scale
+    grid_scale u_scale (
+      .value     (conv_value[c]),
+      .exponent  (grid[conv_axis].exponent),
+      .round_up  (c == 1),
+      .negative  (scaled_next[c].negative),
+      .big       (scaled_next[c].big),
+      .whole     (scaled_next[c].whole),
+      .increment (scaled_next[c].increment)
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      valid_s1 <= 1'b0;
+    end else begin
+      valid_s1 <= conv_valid;
+    end
+  end
+
+  // Data registers load every cycle and are read only under their valid.
+  always_ff @(posedge clk) begin
+    grid_s1 <= conv_grid;
+    axis_s1 <= conv_axis;
+    slot_s1 <= conv_slot;
+    scaled_s1 <= scaled_next;
+  end
+
+  // subtract the origin
+  for (genvar c = 0; c < 5; c++) begin : g_offset
+    grid_offset u_offset (
+      .negative  (scaled_s1[c].negative),
+      .big       (scaled_s1[c].big),
+      .whole     (scaled_s1[c].whole),
+      .increment (scaled_s1[c].increment),
+      .origin    (grid[axis_s1].origin),
+      .q         (q_next[c])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      valid_s2 <= 1'b0;
+    end else begin
+      valid_s2 <= valid_s1 & ~grid_s1;
+    end
+  end
+
+  // clamp the bounds into the grid and the vertices to one extent around it
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (q_next[i] < 42'sd0) begin
+        bound_clamped[i] = 16'd0;
+      end else if (q_next[i] > GRID_TOP) begin
+        bound_clamped[i] = 16'hffff;
+      end else begin
+        bound_clamped[i] = q_next[i][15:0];
+      end
+    end
+    for (int v = 0; v < 3; v++) begin
+      outside[v] = (q_next[2 + v] < VERTEX_LOW) | (q_next[2 + v] > VERTEX_HIGH);
+      if (q_next[2 + v] < VERTEX_LOW) begin
+        vertex_clamped[v] = VERTEX_LOW[17:0];
+      end else if (q_next[2 + v] > VERTEX_HIGH) begin
+        vertex_clamped[v] = VERTEX_HIGH[17:0];
+      end else begin
+        vertex_clamped[v] = q_next[2 + v][17:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axis_s2 <= axis_s1;
+    slot_s2 <= slot_s1;
+    low_s2 <= bound_clamped[0];
+    high_s2 <= bound_clamped[1];
+    for (int v = 0; v < 3; v++) begin
+      vertex_s2[v] <= vertex_clamped[v];
+    end
+    outside_s2 <= outside;
+  end
+
+  // find the bins, cells and cut faces of the axis
+  always_comb begin
+    logic [15:0] high;
+    logic [16:0] middle;
+    high = (high_s2 < low_s2) ? low_s2 : high_s2;
+    middle = {1'b0, low_s2} + {1'b0, high};
+    axis_next.entry_bin = low_s2[15:13];
+    axis_next.exit_bin = high[15:13];
+    axis_next.centroid_bin = middle[16:14];
+    axis_next.lo = low_s2[15:6];
+    axis_next.hi = high[15:6];
+    axis_next.wide = |outside_s2;
+    axis_next.low_cut = 1'b0;
+    axis_next.high_cut = 1'b0;
+    for (int v = 0; v < 3; v++) begin
+      axis_next.vertex[v] = vertex_s2[v][17:6];
+      if (vertex_s2[v] < $signed({2'b00, low_s2})) begin
+        axis_next.low_cut = 1'b1;
+      end
+      if (vertex_s2[v] >= $signed({2'b00, high})) begin
+        axis_next.high_cut = 1'b1;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      logic      record_clk;
+      axis_rec_t entry;
+
+      clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      ((valid_s2 & (slot_s2 == 2'(r)) & (axis_s2 == 2'(a))) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        entry <= axis_next;
+      end
+
+      assign record[r][a] = entry;
+    end
+  end
+
+  // send the three records of the oldest reference
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      complete <= '0;
+      record_head <= 2'd0;
+      record_count <= 2'd0;
+      emit_axis <= 2'd0;
+      emitted <= '0;
+    end else begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (valid_s2 && axis_s2 == 2'd2 && slot_s2 == 2'(r)) begin
+          complete[r] <= 1'b1;
+        end
+        if (take && emit_axis == 2'd2 && record_head == 2'(r)) begin
+          complete[r] <= 1'b0;
+        end
+      end
+      if (conv_start && !(take && emit_axis == 2'd2)) begin
+        record_count <= record_count + 2'd1;
+      end else if (!conv_start && take && emit_axis == 2'd2) begin
+        record_count <= record_count - 2'd1;
+      end
+      if (take) begin
+        emit_axis <= (emit_axis == 2'd2) ? 2'd0 : emit_axis + 2'd1;
+      end
+      if (take && emit_axis == 2'd2) begin
+        record_head <= (record_head == 2'(RECORDS - 1)) ? 2'd0 : record_head + 2'd1;
+        emitted <= emitted + 24'd1;
+      end
+    end
+  end
+
+  assign plane_valid = complete[record_head];
+  assign emit_rec = record[record_head][emit_axis];
+
+  always_comb begin
+    plane_rec.new_ref = (emit_axis == 2'd0);
+    plane_rec.axis = emit_axis;
+    plane_rec.entry_bin = emit_rec.entry_bin;
+    plane_rec.exit_bin = emit_rec.exit_bin;
+    plane_rec.low_cut = emit_rec.low_cut;
+    plane_rec.high_cut = emit_rec.high_cut;
+    plane_rec.triangle.wide = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      plane_rec.triangle.ref_box.lo[a] = record[record_head][a].lo;
+      plane_rec.triangle.ref_box.hi[a] = record[record_head][a].hi;
+      plane_rec.triangle.wide = plane_rec.triangle.wide | record[record_head][a].wide;
+      for (int v = 0; v < 3; v++) begin
+        plane_rec.triangle.vertex[v][a] = record[record_head][a].vertex[v];
+      end
+    end
+  end
+
+  assign bin_valid = take;
+  assign bin_rec.axis = emit_axis;
+  assign bin_rec.centroid_bin = emit_rec.centroid_bin;
+  assign bin_rec.entry_bin = emit_rec.entry_bin;
+  assign bin_rec.exit_bin = emit_rec.exit_bin;
+  assign bin_rec.ref_box = plane_rec.triangle.ref_box;
+
+endmodule
