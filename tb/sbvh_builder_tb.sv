@@ -5,7 +5,7 @@ module sbvh_builder_tb;
   import sbvh_tb_pkg::*;
 
   localparam int RESET_GRACE = 4;
-  localparam int BIN_DEPTH = 9;
+  localparam int BIN_DEPTH = 16;
 
   // clock
   real  period_ns = 0.9;
