@@ -109,6 +109,8 @@ module axi_wr
 
   logic                     b_pin_valid;
   logic                     b_pin_error;
+  logic                     b_done;
+  logic                     b_done_error;
   logic                     bready_q;
 
   // fixed AXI fields
@@ -318,23 +320,29 @@ module axi_wr
     end
   end
 
-  // B pin flops and outstanding bursts
+  // B pin flops, response stage and outstanding bursts
+  // A response is counted one stage after the pin flop, as R beats pass the
+  // skid head, so that a B drain ends exactly as long after its last beat
+  // as an R drain does.
   always_ff @(posedge clk) begin
     if (por) begin
       b_pin_valid <= 1'b0;
+      b_done <= 1'b0;
       bready_q <= 1'b0;
       b_count <= '0;
     end else begin
       b_pin_valid <= m_axi_bvalid && bready_q;
+      b_done <= b_pin_valid;
       bready_q <= 1'b1;
       b_count <= b_count
                + BURST_BITS'(aw_presented)
-               - BURST_BITS'(b_pin_valid && (b_count != '0));
+               - BURST_BITS'(b_done && (b_count != '0));
     end
   end
 
   always_ff @(posedge clk) begin
     b_pin_error <= m_axi_bresp[1];
+    b_done_error <= b_pin_error;
   end
 
   assign m_axi_bready = bready_q;
@@ -343,7 +351,7 @@ module axi_wr
   always_ff @(posedge clk) begin
     if (rst || part_start) begin
       wr_error <= 1'b0;
-    end else if (b_pin_valid && b_pin_error && !draining) begin
+    end else if (b_done && b_done_error && !draining) begin
       wr_error <= 1'b1;
     end
   end

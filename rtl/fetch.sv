@@ -68,6 +68,7 @@ module fetch
   logic                     active;
   logic                     pass;
   logic                     error;
+  logic                     pass_clear;
 
   logic [23:0]              list_next;
   logic [39:0]              list_addr;
@@ -147,6 +148,12 @@ module fetch
   logic                     avail_step;
   logic                     quiet;
   logic                     finished;
+
+  // clear the queues at each pass start
+  // A pass that a read error ended leaves references in the index and
+  // pending queues and a gather in its stages. No read is in flight at
+  // fetch_start.
+  assign pass_clear = rst | fetch_start;
 
   // size the next list burst
   // A list burst stops at 16 beats, at the end of the list and at 4 KB.
@@ -249,7 +256,7 @@ module fetch
   assign next_load = !index_empty && (!next_valid || gather_load);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       next_valid <= 1'b0;
     end else if (next_load) begin
       next_valid <= 1'b1;
@@ -271,7 +278,7 @@ module fetch
   assign gather_load = next_valid && (!gather_valid || gather_consumed) && !error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       gather_valid <= 1'b0;
     end else if (gather_load) begin
       gather_valid <= 1'b1;
@@ -298,7 +305,7 @@ module fetch
     .DEPTH (INDEX_DEPTH)
   ) u_index (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (pass_clear),
     .push      (class2_valid && class2_needs),
     .push_data ({class2_slot, class2_index}),
     .pop       (next_load),
@@ -330,7 +337,7 @@ module fetch
   assign beat_high = ((tag_head.kind == TAG_PAIR) && pair_second) || (tag_head.kind == TAG_HIGH);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       pair_second <= 1'b0;
     end else if (r_valid && (tag_head.kind == TAG_PAIR)) begin
       pair_second <= !pair_second;
@@ -446,7 +453,7 @@ module fetch
     .DEPTH (PENDING_DEPTH)
   ) u_pending (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (pass_clear),
     .push      (class2_valid),
     .push_data (class2_needs),
     .pop       (avail_step),

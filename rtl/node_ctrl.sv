@@ -19,6 +19,7 @@ module node_ctrl
   output logic             grid_start,
   input  logic             grid_done,
   output logic             bin_clear,
+  output logic             binning_flush,
 
   output logic             fetch_start,
   output logic             fetch_pass,
@@ -33,6 +34,7 @@ module node_ctrl
   output decision_t        node_decision,
 
   output logic             part_start,
+  output logic             part_abort,
   input  logic             part_done,
   input  logic [23:0]      left_count,
   input  logic [23:0]      right_count,
@@ -65,7 +67,7 @@ module node_ctrl
   // Take a descriptor once the result queue has room for its six beats
   logic take;
 
-  assign desc_ready = (state == IDLE) & res_space & ~res_push;
+  assign desc_ready = (state == IDLE) & res_space & ~res_push & ~binning_flush;
   assign take       = desc_valid & desc_ready;
   assign cfg_take   = take & cfg_pending;
 
@@ -212,7 +214,7 @@ module node_ctrl
 
   // wr_idle is read only two cycles after part_done, so that the last
   // segment handed to the write engine has reached its idle flag. A read
-  // error in the second pass starves partition, so the node ends without
+  // error in the second pass aborts partition, so the node ends without
   // part_done once the writes already handed over have completed.
   assign part_finished = (part_seen | reread_failed)
                        & (settle == 2'd0)
@@ -233,6 +235,16 @@ module node_ctrl
       if ((part_seen || reread_failed) && settle != 2'd0) begin
         settle <= settle - 2'd1;
       end
+    end
+  end
+
+  // Stop partition on a second-pass read error, because the references
+  // that it waits for will never arrive.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_abort <= 1'b0;
+    end else begin
+      part_abort <= (state == PARTITION) & large_node & fetch_done & fetch_error;
     end
   end
 
@@ -419,6 +431,19 @@ module node_ctrl
           end
         end
       endcase
+    end
+  end
+
+  // Flush the binning units after a read error in the binning pass
+  // Setup waits for references that will never arrive and can stop between
+  // the records of one reference, so the top resets setup, the dispatcher,
+  // the lanes and the bin file while the result beats go out. The next
+  // descriptor waits until the flush has ended.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      binning_flush <= 1'b0;
+    end else begin
+      binning_flush <= (binning_end & read_failed) | (binning_flush & (state == RESULT));
     end
   end
 

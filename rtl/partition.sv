@@ -8,6 +8,7 @@ module partition
   input  logic                 scan_en,
 
   input  logic                 part_start,
+  input  logic                 part_abort,
   input  decision_t            decision,
   input  grid_t                grid,
   input  logic [23:0]          ref_count,
@@ -113,24 +114,29 @@ module partition
   logic active;
   logic up_advance;
   logic down_advance;
+  logic pass_clear;
+
+  // An abort empties the pipeline as reset does, but keeps the staging
+  // buffers that the write engine still owns.
+  assign pass_clear = rst | part_abort;
 
   clock_gate u_gate_unit (
     .clk         (clk),
-    .enable      (rst | part_start | active | part_done | (|seg_free)),
+    .enable      (pass_clear | part_start | active | part_done | (|seg_free)),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
 
   clock_gate u_gate_up (
     .clk         (clk),
-    .enable      (rst | (active & up_advance)),
+    .enable      (pass_clear | (active & up_advance)),
     .test_enable (scan_en),
     .gated_clk   (up_clk)
   );
 
   clock_gate u_gate_down (
     .clk         (clk),
-    .enable      (rst | (active & down_advance)),
+    .enable      (pass_clear | (active & down_advance)),
     .test_enable (scan_en),
     .gated_clk   (down_clk)
   );
@@ -192,7 +198,7 @@ module partition
   logic  ending;
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       pass_state <= PASS_IDLE;
     end else if (part_start) begin
       pass_state <= PASS_INIT_A;
@@ -248,7 +254,7 @@ module partition
   assign vtx_available = !node_large || (vtx_taken ? (vtx_next_plus < avail_count) : (vtx_next < avail_count));
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       ref_rd_req <= 1'b0;
       vtx_rd_req <= 1'b0;
     end else begin
@@ -284,7 +290,7 @@ module partition
   end
 
   always_ff @(posedge unit_clk) begin
-    if (rst || part_start) begin
+    if (pass_clear || part_start) begin
       ref_outstanding <= 3'd0;
       vtx_outstanding <= 3'd0;
       popped <= 24'd0;
@@ -337,7 +343,7 @@ module partition
   fp32_t [2:0][2:0]        vertex0;
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid0 <= 1'b0;
     end else begin
       valid0 <= pop;
@@ -391,7 +397,7 @@ module partition
   logic [13:0]      vertex1 [3][3];
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid1 <= 1'b0;
       init_a1 <= 1'b0;
       init_b1 <= 1'b0;
@@ -508,7 +514,7 @@ module partition
   logic [1:0]        class2;
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid2 <= 1'b0;
       init_a2 <= 1'b0;
       init_b2 <= 1'b0;
@@ -580,7 +586,7 @@ module partition
   logic [1:0]        class4;
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid3 <= 1'b0;
       init_a3 <= 1'b0;
       init_b3 <= 1'b0;
@@ -701,7 +707,7 @@ module partition
   logic              has_right5;
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid5 <= 1'b0;
       init_a5 <= 1'b0;
       init_b5 <= 1'b0;
@@ -819,7 +825,7 @@ module partition
   logic         split_first;
 
   always_ff @(posedge up_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid6 <= 1'b0;
     end else begin
       valid6 <= valid5;
@@ -839,7 +845,7 @@ module partition
   assign split_first = valid6 && kind6 == KIND_SPLIT && !second;
 
   always_ff @(posedge down_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       second <= 1'b0;
     end else begin
       second <= split_first;
@@ -878,7 +884,7 @@ module partition
   logic         empty7;
 
   always_ff @(posedge down_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid7 <= 1'b0;
     end else begin
       valid7 <= valid6;
@@ -906,7 +912,7 @@ module partition
   fp32_t        child_high8 [3];
 
   always_ff @(posedge down_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid8 <= 1'b0;
     end else begin
       valid8 <= valid7;
@@ -956,7 +962,7 @@ module partition
   logic         left_empty_hold;
 
   always_ff @(posedge down_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       valid9 <= 1'b0;
     end else begin
       valid9 <= valid8;
@@ -1042,7 +1048,7 @@ module partition
                     || (end_now && (fill_left_after + fill_right_after != 7'd0));
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       stg_wr_en <= 1'b0;
     end else begin
       stg_wr_en <= write_now;
@@ -1065,6 +1071,16 @@ module partition
       fill_left <= 7'd0;
       fill_right <= 7'd0;
       buf_free <= 2'b11;
+      seg_valid <= 1'b0;
+    end else if (part_abort) begin
+      // drop the partly filled buffer and a segment not yet taken
+      fill_left <= 7'd0;
+      fill_right <= 7'd0;
+      for (int b = 0; b < 2; b++) begin
+        if (seg_free[b] || (seg_valid && !seg_ready && seg_buf == 1'(b))) begin
+          buf_free[b] <= 1'b1;
+        end
+      end
       seg_valid <= 1'b0;
     end else begin
       if (handover) begin
@@ -1109,7 +1125,7 @@ module partition
 
   // counts, end of the pass
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (pass_clear) begin
       active <= 1'b0;
       ending <= 1'b0;
       part_done <= 1'b0;

@@ -3,7 +3,7 @@
 module sbvh_builder
   import sbvh_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -109,6 +109,13 @@ module sbvh_builder
   logic             rst_sah_eval;
   logic             rst_partition;
 
+  // The binning units also take the flush that ends a node after a read
+  // error in the binning pass.
+  logic binning_flush;
+  logic binning_reset;
+
+  assign binning_reset = builder_reset | binning_flush;
+
   always_ff @(posedge core_clk) begin
     rst_cmd_if         <= builder_reset;
     rst_res_if         <= builder_reset;
@@ -121,10 +128,10 @@ module sbvh_builder
     rst_ref_buffer     <= builder_reset;
     rst_vertex_buffer  <= builder_reset;
     rst_staging_buffer <= builder_reset;
-    rst_setup          <= builder_reset;
-    rst_plane_dispatch <= builder_reset;
-    rst_lane           <= {LANES{builder_reset}};
-    rst_bin_file       <= builder_reset;
+    rst_setup          <= binning_reset;
+    rst_plane_dispatch <= binning_reset;
+    rst_lane           <= {LANES{binning_reset}};
+    rst_bin_file       <= binning_reset;
     rst_sah_eval       <= builder_reset;
     rst_partition      <= builder_reset;
   end
@@ -174,6 +181,7 @@ module sbvh_builder
   logic [23:0]      budget;
   decision_t        node_decision;
   logic             part_start;
+  logic             part_abort;
   logic             part_done;
   logic [23:0]      left_count;
   logic [23:0]      right_count;
@@ -198,6 +206,7 @@ module sbvh_builder
     .grid_start     (grid_start),
     .grid_done      (grid_done),
     .bin_clear      (bin_clear),
+    .binning_flush  (binning_flush),
     .fetch_start    (fetch_start),
     .fetch_pass     (fetch_pass),
     .fetch_done     (fetch_done),
@@ -209,6 +218,7 @@ module sbvh_builder
     .budget         (budget),
     .node_decision  (node_decision),
     .part_start     (part_start),
+    .part_abort     (part_abort),
     .part_done      (part_done),
     .left_count     (left_count),
     .right_count    (right_count),
@@ -369,6 +379,7 @@ module sbvh_builder
   setup u_setup (
     .clk               (core_clk),
     .rst               (rst_setup),
+    .scan_en           (scan_en),
     .node_min          (node.node_min),
     .node_max          (node.node_max),
     .ref_count         (node.ref_count),
@@ -407,6 +418,7 @@ module sbvh_builder
   ) u_plane_dispatch (
     .clk           (core_clk),
     .rst           (rst_plane_dispatch),
+    .scan_en       (scan_en),
     .plane_valid   (plane_valid),
     .plane_ready   (plane_ready),
     .plane_rec     (plane_rec),
@@ -495,6 +507,7 @@ module sbvh_builder
     .rst               (rst_partition),
     .scan_en           (scan_en),
     .part_start        (part_start),
+    .part_abort        (part_abort),
     .decision          (node_decision),
     .grid              (grid),
     .ref_count         (node.ref_count),
