@@ -470,4 +470,8 @@ node_ctrl to res_if          ``res_push``,            one result beat into the r
                              ``res_beat[127:0]``,     the next cycle when the queue is empty; ``res_space`` when 6 fit
                              ``res_space``
 axi engines to cmd_if        ``axi_idle``             nothing outstanding; ``cmd_ready`` stays low until it is high
+node_ctrl to partition       ``part_abort``           ends the pass after a second-pass read error; partition drops its
+                                                      partly filled buffer and any segment not yet taken
+node_ctrl to the top         ``binning_flush``        after a binning-pass error, held into the reset flops of setup, the
+                                                      dispatcher, the lanes and the bin file while the result beats go out
 ============================ ======================== =================================================================

@@ -1,0 +1,45 @@
+# sbvh_builder
+
+SIGNOFF_CONFIG := signoff/sbvh_builder.toml
+PYTHON ?= python3
+LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbvh_builder.sv)
+
+include flow/flow.mk
+
+.PHONY: all ci model-test cases cases-check bench function early placed-def
+
+all: place
+
+# reference model self-test
+model-test:
+	$(PYTHON) model/test_model.py
+
+# test cases from the model
+cases:
+	$(PYTHON) model/gen_cases.py --lanes $(LANES)
+
+# committed cases against a fresh generation
+cases-check:
+	rm -rf $(REPO)/build/cases-check
+	$(PYTHON) model/gen_cases.py --lanes $(LANES) --out $(REPO)/build/cases-check
+	diff -r tests/cases $(REPO)/build/cases-check
+
+# the sign-off command on the sources: bench and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(REPO)/build/signoff/function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(REPO)/build/signoff/bench
+
+# constraints and taps of the placed design
+PLACED_DEF := $(RESULTS)/3_place.def
+
+placed-def: $(PLACED_DEF)
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
+	SBVH_DB=$< SBVH_DEF=$@ $(call run_layout_script,$(REPO)/scripts/write_def.tcl,$(FLOW_BUILD)/write_def.log)
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci: model-test cases-check function place check_floorplan early

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. The record beside it gives the
+reports' lines, the diagnosis and the fix that followed. Slack is at the
+slow corner in mode ``func``, hold at the fast corner. Figures from a run
+that stopped before a stage are left blank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 10 10 10 10 8 16
+
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - 001
+     - synthesis, ``LANES`` = 4
+     - 8613240 tree
+     -
+     -
+     -
+     -
+     -
+     - 293,937, 54,321 incl. macros
+   * - 002
+     - bench, eight runs
+     - 2f13229
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 003
+     - placement, ``LANES`` = 1
+     - e773764
+     - -44.3
+     - -1,294
+     - 0.1 (before the tree)
+     - 0 (trial global route)
+     -
+     - 244,868 placed; 31,935 cells + 15,050 macros
