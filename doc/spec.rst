@@ -426,7 +426,7 @@ reader to buffers            ``rd_req``, ``rd_slot``, read; ``rd_gnt`` in the sa
                              ``rd_data_valid``,
                              ``rd_data``
 setup to bin_file            ``bin_valid``,           reference-axis record, taken every cycle it is valid
-                             ``bin_rec`` (``bin_rec_t``)
+                             ``bin_rec``
 setup to plane_dispatch      ``plane_valid/ready``,   reference-axis record; setup sends ``bin_rec`` only in the cycle
                              ``plane_rec``            that the dispatcher takes ``plane_rec``
                              (``plane_rec_t``)
