@@ -150,7 +150,7 @@ def spatial_refs(frame, rng, count, long_share=Fraction(1, 12)):
     their clipped pieces stay on their side of the plane.
     """
     low = (0, 8192 * 3, 8192 * 3)
-    high = (65535, 8192 * 5 - 1, 8192 * 5 - 1)
+    high = (65535, 8192 * 4 - 1, 8192 * 4 - 1)
     longs = max(1, int(count * long_share))
     rest = count - longs
     refs = (cluster_refs(frame, rng, rest // 2, 0, 0, 0, 600, low, high)

@@ -453,32 +453,100 @@ def bins_of_node(convs):
 
 # ---------------------------------------------------------------- SAH
 
-def truncate(value, bits):
-    """Clear every bit below the most significant `bits` bits."""
-    drop = value.bit_length() - bits
-    if drop <= 0:
-        return value
-    return (value >> drop) << drop
+def _log8_table():
+    """round(8 log2(1 + f/8)) for f = 0..7, exact by integer powers."""
+    table = []
+    for f in range(8):
+        # 8 log2((8 + f) / 8) >= n + 1/2  <=>  (8 + f)^16 >= 2^(2 n + 1 + 48)
+        n = 0
+        while (8 + f) ** 16 >= 2 ** (2 * n + 1 + 48):
+            n += 1
+        table.append(n)
+    return table
 
 
-def t6(value):
-    return truncate(value, 6)
+def _add8_table():
+    """round(8 log2(1 + 2^(-d/8))) for d = 0..31, by exact integer comparisons."""
+    table = []
+    for d in range(32):
+        n = 0
+        while _log_at_least(d, n + 1):
+            n += 1
+        table.append(n)
+    return table
 
 
-def t8(value):
-    return truncate(value, 8)
+def _log_at_least(d, n):
+    """True when 8 log2(1 + 2^(-d/8)) >= n - 1/2."""
+    # 1 + 2^(-d/8) >= 2^((2n - 1)/16)  <=>  (1 + 2^(-d/8))^16 >= 2^(2n - 1)
+    # Bracket r = 2^(-1/8) between rationals tight enough to decide the compare.
+    low = Fraction(0)
+    high = Fraction(1)
+    for _ in range(200):
+        middle = (low + high) / 2
+        if middle ** 8 * 2 <= 1:
+            low = middle
+        else:
+            high = middle
+        left_low = (1 + low ** d) ** 16
+        left_high = (1 + high ** d) ** 16
+        target = Fraction(2) ** (2 * n - 1)
+        if left_low >= target:
+            return True
+        if left_high < target:
+            return False
+    raise ValueError("table entry %d is a tie" % d)
+
+
+LOG8 = _log8_table()
+ADD8 = _add8_table()
+ADD8_LIMIT = len(ADD8) - 1
+
+
+def lg(value):
+    """Log of a positive integer in eighths of a bit, None for 0."""
+    if value == 0:
+        return None
+    p = value.bit_length() - 1
+    f = (value << 3 >> p) & 7
+    return 8 * p + LOG8[f]
+
+
+def la(a, b):
+    """Log of the sum of two logs, None drops out."""
+    if a is None:
+        return b
+    if b is None:
+        return a
+    return max(a, b) + ADD8[min(abs(a - b), ADD8_LIMIT)]
+
+
+def ladd(a, b):
+    """Log of a product, None when either factor is zero."""
+    if a is None or b is None:
+        return None
+    return a + b
+
+
+def lless(a, b):
+    """a < b with None below every value."""
+    if b is None:
+        return False
+    if a is None:
+        return True
+    return a < b
 
 
 def area(box):
-    """Half surface area of a cell box in the reduced precision, 0 when empty."""
+    """Log of the half surface area of a cell box, None when empty."""
     if box is None or cbox_is_empty(box):
-        return 0
-    dx, dy, dz = (t6(box[1][i] - box[0][i] + 1) for i in range(3))
-    return t8(dx * dy + dy * dz + dz * dx)
+        return None
+    lx, ly, lz = (lg(box[1][i] - box[0][i] + 1) for i in range(3))
+    return la(la(lx + ly, ly + lz), lz + lx)
 
 
 def candidate_cost(left_box, left_count, right_box, right_count):
-    return area(left_box) * t8(left_count) + area(right_box) * t8(right_count)
+    return la(ladd(area(left_box), lg(left_count)), ladd(area(right_box), lg(right_count)))
 
 
 class Candidate(NamedTuple):
@@ -549,7 +617,10 @@ def best_candidate(cands, spatial):
     for c in cands:
         if c.spatial != spatial or not c.valid:
             continue
-        # ties go to the lower axis, then the lower plane, which come first
+        # ties go to the lower axis, then the lower plane, which come first; a cost of
+        # None never wins
+        if c.cost is None:
+            continue
         if best is None or c.cost < best.cost:
             best = c
     return best
@@ -575,7 +646,12 @@ def sah_decide(bins, cfg, budget):
         if best_object is not None:
             overlap = area(cbox_intersect(best_object.left_box, best_object.right_box))
             notes["V"] = overlap
-            rules["overlap"] = overlap * 65536 > cfg.overlap_threshold * node_area
+            if overlap is None:
+                rules["overlap"] = False
+            elif cfg.overlap_threshold == 0:
+                rules["overlap"] = True
+            else:
+                rules["overlap"] = overlap + 128 > lg(cfg.overlap_threshold) + node_area
         else:
             rules["overlap"] = True
         duplicates = best_spatial.left_count + best_spatial.right_count - total
@@ -589,12 +665,12 @@ def sah_decide(bins, cfg, budget):
     if chosen is None:
         return Decision(ST_NO_SPLIT, notes=notes)
 
-    split_cost = t8(t8(cfg.trav_cost) * node_area) + t8(t8(cfg.isect_cost) * t8(chosen.cost))
-    leaf_cost = t8(t8(cfg.isect_cost) * t8(t8(total) * node_area))
+    split_cost = la(ladd(lg(cfg.trav_cost), node_area), ladd(lg(cfg.isect_cost), chosen.cost))
+    leaf_cost = ladd(ladd(lg(cfg.isect_cost), lg(total)), node_area)
     notes["split_cost"] = split_cost
     notes["leaf_cost"] = leaf_cost
     notes["chosen"] = chosen
-    if split_cost >= leaf_cost:
+    if not lless(split_cost, leaf_cost):
         return Decision(ST_LEAF, leaf=True, notes=notes)
     return Decision(ST_OK, axis=chosen.axis, plane=chosen.plane, spatial=chosen.spatial,
                     left_count=chosen.left_count, right_count=chosen.right_count,
@@ -708,12 +784,12 @@ def unsplit_choice(decision, ref_box):
     nr = decision.right_count
     left = decision.left_box
     right = decision.right_box
-    c0 = area(left) * t8(nl) + area(right) * t8(nr)
-    c1 = area(cbox_union(left, ref_box)) * t8(nl) + area(right) * t8(nr - 1)
-    c2 = area(left) * t8(nl - 1) + area(cbox_union(right, ref_box)) * t8(nr)
-    if c1 < c0 and c1 <= c2:
+    c0 = candidate_cost(left, nl, right, nr)
+    c1 = la(ladd(area(cbox_union(left, ref_box)), lg(nl)), ladd(area(right), lg(nr - 1)))
+    c2 = la(ladd(area(left), lg(nl - 1)), ladd(area(cbox_union(right, ref_box)), lg(nr)))
+    if lless(c1, c0) and not lless(c2, c1):
         return 0, (c0, c1, c2)
-    if c2 < c0:
+    if lless(c2, c0):
         return 1, (c0, c1, c2)
     return None, (c0, c1, c2)
 
@@ -1066,17 +1142,17 @@ def trace_node(result, out=sys.stdout):
     notes = result.decision.notes
     write("\ncandidates\n")
     for c in notes["candidates"]:
-        write("  %s plane %d %s L %s R %s NL %d NR %d cost %d%s\n" % (
+        write("  %s plane %d %s L %s R %s NL %d NR %d cost %s%s\n" % (
             "xyz"[c.axis], c.plane, "spatial" if c.spatial else "object ",
             box_text(c.left_box), box_text(c.right_box), c.left_count, c.right_count,
             c.cost, "" if c.valid else " invalid"))
-    write("\nN %d A_P %d V %s rules %s\n" % (notes["N"], notes["A_P"], notes["V"], notes["rules"]))
+    write("\nN %d A_P %s V %s rules %s\n" % (notes["N"], notes["A_P"], notes["V"], notes["rules"]))
     for key in ("best_object", "best_spatial"):
         c = notes[key]
         write("%s %s\n" % (key, "none" if c is None else
                            "%s plane %d cost %d" % ("xyz"[c.axis], c.plane, c.cost)))
     if "split_cost" in notes:
-        write("split cost %d leaf cost %d\n" % (notes["split_cost"], notes["leaf_cost"]))
+        write("split cost %s leaf cost %s\n" % (notes["split_cost"], notes["leaf_cost"]))
     d = result.decision
     write("decision status %d axis %d plane %d spatial %d leaf %d NL %d NR %d cost %d\n" % (
         d.status, d.axis, d.plane, d.spatial, d.leaf, d.left_count, d.right_count, d.cost))

@@ -360,26 +360,57 @@ def make_bin(object_box, object_count, piece_box, entry, exit_count):
             "entry_count": entry, "exit_count": exit_count}
 
 
+def test_sah_tables():
+    expect(m.LOG8 == [0, 1, 3, 4, 5, 6, 6, 7], "LOG8 %s" % m.LOG8)
+    expect(m.ADD8 == [8, 8, 7, 7, 6, 6, 5, 5, 5, 4, 4, 4, 3, 3, 3, 3, 3, 2, 2, 2, 2, 2, 2,
+                      1, 1, 1, 1, 1, 1, 1, 1, 1], "ADD8 %s" % m.ADD8)
+    expect([m.lg(x) for x in (1, 2, 3, 5, 8, 15, 1024, 65535)] == [0, 8, 13, 19, 24, 31, 80, 127],
+           "lg of small values")
+    expect(m.lg(0) is None and m.la(None, 7) == 7 and m.la(7, None) == 7, "None drops out")
+    expect(m.la(10, 10) == 18 and m.la(100, 40) == 101 and m.la(40, 69) == 70, "la")
+    return "2 tables"
+
+
 def test_sah_hand_example():
-    # two references apart on x: R1 x 0..100 y 0..36 z 0..4, R2 x 400..499 y 0..70 z 0..4
+    # Two references apart on x: R1 x 0..100 y 0..36 z 0..4, R2 x 400..499 y 0..70 z 0..4.
+    # lg(d) = 8 p + LOG8[f] with p the leading one and f the three bits below it:
+    #   R1 extents 101, 37, 5:  lg 48+5 = 53, 40+1 = 41, 16+3 = 19
+    #      P = 53+41, 41+19, 19+53 = 94, 60, 72;  la(94, 60) = 94 + ADD8[31] = 95
+    #      la(95, 72) = 95 + ADD8[23] = 96 = A(R1)
+    #   R2 extents 100, 71, 5:  lg 53, 48, 19;  P = 101, 67, 72
+    #      la(101, 67) = 102;  la(102, 72) = 103 = A(R2)
+    #   node extents 500, 71, 5: lg 64+7 = 71, 48, 19;  P = 119, 67, 90
+    #      la(119, 67) = 120;  la(120, 90) = 121 = A_P
+    # Every valid candidate has R1 on one side and R2 on the other, one reference each, and
+    # lg(1) = 0, so C = la(96, 103) = 103 + ADD8[7] = 108 for all six. The first, object
+    # plane 1 on x, wins, and the spatial one is not cheaper.
+    # Split cost la(lg(301) + 121, lg(1001) + 108) = la(65 + 121, 79 + 108) = 187 + ADD8[1] = 195
+    # Leaf cost lg(1001) + lg(2) + 121 = 79 + 8 + 121 = 208, so the node is split.
     r1 = ((0, 0, 0), (100, 36, 4))
     r2 = ((400, 0, 0), (499, 70, 4))
     both = ((0, 0, 0), (499, 70, 4))
     bins = hand_bins({0: make_bin(r1, 1, r1, 1, 1), 3: make_bin(r2, 1, r2, 1, 1)},
                      make_bin(both, 2, both, 2, 2))
-    expect(m.area(r1) == 4384, "A(R1) %d, by hand T8(100*37 + 37*5 + 5*100) = 4384" % m.area(r1))
-    expect(m.area(r2) == 7840, "A(R2) %d, by hand T8(100*70 + 70*5 + 5*100) = 7840" % m.area(r2))
-    expect(m.area(both) == 37376, "A_P %d, by hand T8(496*70 + 70*5 + 5*496) = 37376"
-           % m.area(both))
+    expect(m.area(r1) == 96, "A(R1) %s, by hand 96" % m.area(r1))
+    expect(m.area(r2) == 103, "A(R2) %s, by hand 103" % m.area(r2))
+    expect(m.area(both) == 121, "A_P %s, by hand 121" % m.area(both))
     d = m.sah_decide(bins, m.Config(301, 1001, 655, 0), 0)
-    expect(d.notes["split_cost"] == 23396352, "split cost %d" % d.notes["split_cost"])
-    expect(d.notes["leaf_cost"] == 74448896, "leaf cost %d" % d.notes["leaf_cost"])
+    expect(d.notes["split_cost"] == 195, "split cost %s" % d.notes["split_cost"])
+    expect(d.notes["leaf_cost"] == 208, "leaf cost %s" % d.notes["leaf_cost"])
     expect((d.status, d.axis, d.plane, d.spatial, d.left_count, d.right_count, d.cost)
-           == (m.ST_OK, 0, 1, False, 1, 1, 12224), "decision %s" % (d[:8],))
+           == (m.ST_OK, 0, 1, False, 1, 1, 108), "decision %s" % (d[:8],))
     valid = [c for c in d.notes["candidates"] if c.valid]
     expect(len(valid) == 6, "%d valid candidates, by hand 6" % len(valid))
 
-    # ten small references in bin 0, ten in bin 7, four across the node
+    # Ten small references in bin 0, ten in bin 7, four across the node.
+    #   object plane 1: L 128 x 8 x 8 gives lg 56, 24, 24, P = 80, 48, 80,
+    #      la(80, 48) = 81, la(81, 80) = 89;  R 1024 x 8 x 8 gives lg 80, 24, 24,
+    #      la(104, 48) = 105, la(105, 104) = 113;  C = la(89 + lg(10), 113 + lg(14))
+    #      = la(116, 143) = 143 + ADD8[27] = 144
+    #   spatial plane 1: L 129 x 8 x 8 is 89 again, R 896 x 8 x 8 gives lg 72+6 = 78,
+    #      la(102, 48) = 103, la(103, 102) = 111;  C = la(89 + 30, 111 + 30) = 141 + ADD8[22] = 143
+    #   V = A(L) = 89, A_P = 113: 89 + 128 = 217 > lg(655) + 113 = 188, duplicates 4
+    #   split la(64 + 113, 64 + 143) = 207 + ADD8[30] = 208, leaf 64 + lg(24) + 113 = 214
     small0 = ((0, 0, 0), (127, 7, 7))
     small7 = ((896, 0, 0), (1023, 7, 7))
     full = ((0, 0, 0), (1023, 7, 7))
@@ -392,20 +423,24 @@ def test_sah_hand_example():
     x_bins[7].update(object_box=small7, object_count=10, entry_count=10, exit_count=14)
     bins = hand_bins(x_bins, make_bin(full, 24, full, 24, 24))
     d = m.sah_decide(bins, m.Config(256, 256, 655, 0), 4)
-    expect(d.notes["best_object"].cost == 250496, "object cost %d" % d.notes["best_object"].cost)
-    expect(d.notes["V"] == 2112 and d.notes["A_P"] == 16384, "overlap terms")
-    expect(d.notes["split_cost"] == 63176704 and d.notes["leaf_cost"] == 100663296,
-           "split %d leaf %d" % (d.notes["split_cost"], d.notes["leaf_cost"]))
+    expect(d.notes["best_object"].cost == 144, "object cost %s" % d.notes["best_object"].cost)
+    expect(d.notes["V"] == 89 and d.notes["A_P"] == 113, "overlap terms")
+    expect(d.notes["split_cost"] == 208 and d.notes["leaf_cost"] == 214,
+           "split %s leaf %s" % (d.notes["split_cost"], d.notes["leaf_cost"]))
     expect((d.status, d.axis, d.plane, d.spatial, d.left_count, d.right_count, d.cost)
-           == (m.ST_OK, 0, 1, True, 14, 14, 231168), "spatial decision %s" % (d[:8],))
+           == (m.ST_OK, 0, 1, True, 14, 14, 143), "spatial decision %s" % (d[:8],))
     d = m.sah_decide(bins, m.Config(256, 256, 655, 0), 3)
-    expect(not d.spatial and d.cost == 250496, "budget of 3 must give the object split")
+    expect(not d.spatial and d.cost == 144, "budget of 3 must give the object split")
     d = m.sah_decide(bins, m.Config(256, 256, 65535, 0), 100)
     expect(not d.spatial and (d.left_count, d.right_count) == (10, 14),
            "threshold 65535 must give the object split")
     d = m.sah_decide(bins, m.Config(65535, 256, 655, 0), 100)
     expect(d.status == m.ST_LEAF and d.leaf, "large traversal cost must give a leaf")
-    return "3 boxes, 5 decisions"
+    d = m.sah_decide(bins, m.Config(256, 0, 655, 0), 100)
+    expect(d.status == m.ST_LEAF, "a zero intersection cost must give a leaf")
+    d = m.sah_decide(bins, m.Config(0, 256, 655, 0), 100)
+    expect(d.status == m.ST_OK and d.spatial, "a zero traversal cost must split")
+    return "3 boxes, 7 decisions"
 
 
 def small_memory():
@@ -473,6 +508,7 @@ TESTS = [
     ("review case 3", test_review_case3),
     ("review case 5", test_review_case5),
     ("random properties", test_random_properties),
+    ("SAH tables", test_sah_tables),
     ("SAH hand example", test_sah_hand_example),
     ("command stream", test_command_stream),
 ]
