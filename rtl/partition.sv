@@ -86,17 +86,6 @@ module partition
     return order_key(a) < order_key(b);
   endfunction
 
-  function automatic logic [11:0] t8_form(input logic [15:0] count);
-    logic [3:0] shift;
-    shift = 4'd0;
-    for (int i = 8; i < 16; i++) begin
-      if (count[i]) begin
-        shift = 4'(i - 7);
-      end
-    end
-    return {shift, 8'(count >> shift)};
-  endfunction
-
   function automatic logic [15:0] clamp_units(input logic [17:0] reduced);
     if (reduced[17]) begin
       return 16'd0;
@@ -158,6 +147,7 @@ module partition
       box_right <= decision.right_box;
       count_left <= decision.left_count;
       count_right <= decision.right_count;
+      base_cost <= decision.cost[8:0];
       node_grid <= grid;
       node_refs <= ref_count;
       node_large <= large_node;
@@ -167,17 +157,45 @@ module partition
   logic [9:0]  plane_cell;
   assign plane_cell = {split_plane, 7'd0};
 
-  // count forms for the cost multiplies
-  logic [11:0] form_left;
-  logic [11:0] form_right;
-  logic [11:0] form_left_less;
-  logic [11:0] form_right_less;
+  // count logs for the unsplit costs
+  logic [15:0]     count_left_less;
+  logic [15:0]     count_right_less;
+  logic [3:0][6:0] count_log;
+  logic [3:0]      count_none;
+  logic [3:0][6:0] count_log_q;
+  logic [3:0]      count_none_q;
+  logic [8:0]      base_cost;
+
+  assign count_left_less = (count_left == 16'd0) ? 16'd0 : count_left - 16'd1;
+  assign count_right_less = (count_right == 16'd0) ? 16'd0 : count_right - 16'd1;
+
+  sah_log #(.WIDTH(16)) u_log_left (
+    .value     (count_left),
+    .log_value (count_log[0]),
+    .none      (count_none[0])
+  );
+
+  sah_log #(.WIDTH(16)) u_log_right (
+    .value     (count_right),
+    .log_value (count_log[1]),
+    .none      (count_none[1])
+  );
+
+  sah_log #(.WIDTH(16)) u_log_left_less (
+    .value     (count_left_less),
+    .log_value (count_log[2]),
+    .none      (count_none[2])
+  );
+
+  sah_log #(.WIDTH(16)) u_log_right_less (
+    .value     (count_right_less),
+    .log_value (count_log[3]),
+    .none      (count_none[3])
+  );
 
   always_ff @(posedge unit_clk) begin
-    form_left <= t8_form(count_left);
-    form_right <= t8_form(count_right);
-    form_left_less <= t8_form((count_left == 16'd0) ? 16'd0 : count_left - 16'd1);
-    form_right_less <= t8_form((count_right == 16'd0) ? 16'd0 : count_right - 16'd1);
+    count_log_q <= count_log;
+    count_none_q <= count_none;
   end
 
   // pass sequence
@@ -432,8 +450,6 @@ module partition
   vcell_t [2:0][2:0] vertex_cell;
   logic              wide1;
   cbox_t             union_box;
-  cbox_t             union_left;
-  cbox_t             union_right;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
@@ -485,12 +501,41 @@ module partition
   // Use the empty box for the two start-up items, so the area units give A(L) and A(R).
   assign union_box = (init_a1 || init_b1) ? CBOX_EMPTY : ref_box;
 
+  // Measure the unions with the child boxes. Each extent is chosen from the four
+  // differences of the two boxes' bounds, so the subtractions run beside the compares.
+  function automatic logic [11:0] union_span(input cell_t lo_a, input cell_t hi_a,
+                                             input cell_t lo_b, input cell_t hi_b);
+    logic [11:0] span_aa;
+    logic [11:0] span_ab;
+    logic [11:0] span_ba;
+    logic [11:0] span_bb;
+    span_aa = {2'b00, hi_a} - {2'b00, lo_a} + 12'd1;
+    span_ab = {2'b00, hi_a} - {2'b00, lo_b} + 12'd1;
+    span_ba = {2'b00, hi_b} - {2'b00, lo_a} + 12'd1;
+    span_bb = {2'b00, hi_b} - {2'b00, lo_b} + 12'd1;
+    if (hi_a >= hi_b) begin
+      return (lo_a <= lo_b) ? span_aa : span_ab;
+    end
+    return (lo_a <= lo_b) ? span_ba : span_bb;
+  endfunction
+
+  logic [2:0][11:0] span_left;
+  logic [2:0][11:0] span_right;
+  logic [2:0][10:0] extent_left;
+  logic [2:0][10:0] extent_right;
+  logic             union_empty_left;
+  logic             union_empty_right;
+
   always_comb begin
+    union_empty_left = 1'b0;
+    union_empty_right = 1'b0;
     for (int a = 0; a < 3; a++) begin
-      union_left.lo[a] = (union_box.lo[a] < box_left.lo[a]) ? union_box.lo[a] : box_left.lo[a];
-      union_left.hi[a] = (union_box.hi[a] > box_left.hi[a]) ? union_box.hi[a] : box_left.hi[a];
-      union_right.lo[a] = (union_box.lo[a] < box_right.lo[a]) ? union_box.lo[a] : box_right.lo[a];
-      union_right.hi[a] = (union_box.hi[a] > box_right.hi[a]) ? union_box.hi[a] : box_right.hi[a];
+      span_left[a] = union_span(union_box.lo[a], union_box.hi[a], box_left.lo[a], box_left.hi[a]);
+      span_right[a] = union_span(union_box.lo[a], union_box.hi[a], box_right.lo[a], box_right.hi[a]);
+      extent_left[a] = span_left[a][10:0];
+      extent_right[a] = span_right[a][10:0];
+      union_empty_left = union_empty_left | span_left[a][11] | (span_left[a] == 12'd0);
+      union_empty_right = union_empty_right | span_right[a][11] | (span_right[a] == 12'd0);
     end
   end
 
@@ -498,11 +543,12 @@ module partition
   logic              valid2;
   logic              last2;
   logic              init_a2;
-  logic              init_b2;
   logic [255:0]      ref2;
   cbox_t             ref_box2;
-  cbox_t             union_left2;
-  cbox_t             union_right2;
+  logic [2:0][10:0]  extent_left2;
+  logic [2:0][10:0]  extent_right2;
+  logic              empty_left2;
+  logic              empty_right2;
   vcell_t [2:0][2:0] vertex2;
   logic              wide2;
   logic [1:0]        class2;
@@ -511,11 +557,9 @@ module partition
     if (rst) begin
       valid2 <= 1'b0;
       init_a2 <= 1'b0;
-      init_b2 <= 1'b0;
     end else begin
       valid2 <= valid1;
       init_a2 <= init_a1;
-      init_b2 <= init_b1;
     end
   end
 
@@ -523,27 +567,41 @@ module partition
     ref2 <= ref1;
     last2 <= last1;
     ref_box2 <= ref_box;
-    union_left2 <= union_left;
-    union_right2 <= union_right;
+    extent_left2 <= extent_left;
+    extent_right2 <= extent_right;
+    empty_left2 <= union_empty_left;
+    empty_right2 <= union_empty_right;
     vertex2 <= vertex_cell;
     wide2 <= wide1;
     class2 <= class1;
   end
 
-  logic [23:0] area_left;
-  logic [23:0] area_right;
+  // The start-up item A carries one reference fewer on each side, so that the unsplit
+  // test can keep A(L) T(NL - 1) and A(R) T(NR - 1) from it.
+  logic [8:0]  area_left;
+  logic        area_left_none;
+  logic [8:0]  area_right;
+  logic        area_right_none;
   cbox_t       segment;
 
   sah_area u_area_left (
-    .clk  (up_clk),
-    .box  (union_left2),
-    .area (area_left)
+    .clk         (up_clk),
+    .extent      (extent_left2),
+    .empty       (empty_left2),
+    .offset      (init_a2 ? count_log_q[2] : count_log_q[0]),
+    .offset_none (init_a2 ? count_none_q[2] : count_none_q[0]),
+    .area        (area_left),
+    .none        (area_left_none)
   );
 
   sah_area u_area_right (
-    .clk  (up_clk),
-    .box  (union_right2),
-    .area (area_right)
+    .clk         (up_clk),
+    .extent      (extent_right2),
+    .empty       (empty_right2),
+    .offset      (init_a2 ? count_log_q[3] : count_log_q[1]),
+    .offset_none (init_a2 ? count_none_q[3] : count_none_q[1]),
+    .area        (area_right),
+    .none        (area_right_none)
   );
 
   clip_segment u_clip (
@@ -558,11 +616,10 @@ module partition
     .segment   (segment)
   );
 
-  // stages 3 and 4: wait for the areas
+  // stages 3 and 4: inside the area units
   logic              valid3;
   logic              last3;
   logic              init_a3;
-  logic              init_b3;
   logic [255:0]      ref3;
   cbox_t             ref_box3;
   vcell_t [2:0][2:0] vertex3;
@@ -572,7 +629,6 @@ module partition
   logic              valid4;
   logic              last4;
   logic              init_a4;
-  logic              init_b4;
   logic [255:0]      ref4;
   cbox_t             ref_box4;
   vcell_t [2:0][2:0] vertex4;
@@ -583,17 +639,13 @@ module partition
     if (rst) begin
       valid3 <= 1'b0;
       init_a3 <= 1'b0;
-      init_b3 <= 1'b0;
       valid4 <= 1'b0;
       init_a4 <= 1'b0;
-      init_b4 <= 1'b0;
     end else begin
       valid3 <= valid2;
       init_a3 <= init_a2;
-      init_b3 <= init_b2;
       valid4 <= valid3;
       init_a4 <= init_a3;
-      init_b4 <= init_b3;
     end
   end
 
@@ -611,40 +663,6 @@ module partition
     wide4 <= wide3;
     class4 <= class3;
   end
-
-  // unsplit costs
-  logic signed [41:0] cost_base;
-  logic signed [41:0] cost_moved_left;
-  logic signed [41:0] cost_moved_right;
-  logic signed [41:0] limit_left;
-  logic signed [41:0] limit_right;
-  logic signed [41:0] balance;
-  logic [39:0]        cost_left;
-  logic [39:0]        cost_right;
-  logic               whole_left;
-  logic               whole_right;
-  logic [11:0]        form_left_used;
-  logic [11:0]        form_right_used;
-
-  assign form_left_used = init_b4 ? form_left_less : form_left;
-  assign form_right_used = init_b4 ? form_right_less : form_right;
-
-  unsplit_test u_unsplit (
-    .clk            (up_clk),
-    .area_left      (area_left),
-    .area_right     (area_right),
-    .left_mantissa  (form_left_used[7:0]),
-    .left_shift     (form_left_used[11:8]),
-    .right_mantissa (form_right_used[7:0]),
-    .right_shift    (form_right_used[11:8]),
-    .limit_left     (limit_left),
-    .limit_right    (limit_right),
-    .balance        (balance),
-    .cost_left      (cost_left),
-    .cost_right     (cost_right),
-    .whole_left     (whole_left),
-    .whole_right    (whole_right)
-  );
 
   // vertex boxes of each side
   wbox_t vertex_left;
@@ -686,11 +704,10 @@ module partition
     end
   end
 
-  // stage 5: costs out of the multipliers, segment out of the clip
+  // stage 5: areas out of the area units, segment out of the clip
   logic              valid5;
   logic              last5;
   logic              init_a5;
-  logic              init_b5;
   logic [255:0]      ref5;
   cbox_t             ref_box5;
   logic              wide5;
@@ -704,11 +721,9 @@ module partition
     if (rst) begin
       valid5 <= 1'b0;
       init_a5 <= 1'b0;
-      init_b5 <= 1'b0;
     end else begin
       valid5 <= valid4;
       init_a5 <= init_a4;
-      init_b5 <= init_b4;
     end
   end
 
@@ -724,20 +739,21 @@ module partition
     has_right5 <= has_right;
   end
 
-  // The costs of the two start-up items become the node constants, which settle
-  // well before the first reference reaches the test.
-  always_ff @(posedge unit_clk) begin
-    if (init_a5) begin
-      cost_base <= 42'(cost_left) + 42'(cost_right);
-    end
-    if (init_b5) begin
-      cost_moved_right <= 42'(cost_left);
-      cost_moved_left <= 42'(cost_right);
-    end
-    limit_left <= cost_base - cost_moved_left;
-    limit_right <= cost_base - cost_moved_right;
-    balance <= cost_moved_right - cost_moved_left;
-  end
+  // unsplit costs, out at stage 6
+  logic whole_left;
+  logic whole_right;
+
+  unsplit_test u_unsplit (
+    .clk             (up_clk),
+    .init            (init_a5),
+    .base_cost       (base_cost),
+    .area_left       (area_left),
+    .area_left_none  (area_left_none),
+    .area_right      (area_right),
+    .area_right_none (area_right_none),
+    .whole_left      (whole_left),
+    .whole_right     (whole_right)
+  );
 
   // child boxes in cells
   logic  segment_empty;
@@ -792,14 +808,11 @@ module partition
     child_right.lo[split_axis] = 12'(plane_cell);
   end
 
+  // Straddlers leave stage 5 as split items, and stage 6 settles them with the unsplit test.
   always_comb begin
     if (class5 == CLASS_LEFT) begin
       kind5 = KIND_LEFT;
     end else if (class5 == CLASS_RIGHT) begin
-      kind5 = KIND_RIGHT;
-    end else if (whole_left) begin
-      kind5 = KIND_LEFT;
-    end else if (whole_right) begin
       kind5 = KIND_RIGHT;
     end else begin
       kind5 = KIND_SPLIT;
@@ -810,6 +823,8 @@ module partition
   logic         valid6;
   logic         last6;
   logic [255:0] ref6;
+  logic [1:0]   kind6_in;
+  logic         straddle6;
   logic [1:0]   kind6;
   wbox_t        child_left6;
   wbox_t        child_right6;
@@ -829,11 +844,24 @@ module partition
   always_ff @(posedge up_clk) begin
     ref6 <= ref5;
     last6 <= last5;
-    kind6 <= kind5;
+    kind6_in <= kind5;
+    straddle6 <= class5 == CLASS_STRADDLE;
     child_left6 <= child_left;
     child_right6 <= child_right;
     empty_left6 <= empty_left;
     empty_right6 <= empty_right;
+  end
+
+  always_comb begin
+    if (!straddle6) begin
+      kind6 = kind6_in;
+    end else if (whole_left) begin
+      kind6 = KIND_LEFT;
+    end else if (whole_right) begin
+      kind6 = KIND_RIGHT;
+    end else begin
+      kind6 = KIND_SPLIT;
+    end
   end
 
   assign split_first = valid6 && kind6 == KIND_SPLIT && !second;

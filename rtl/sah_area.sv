@@ -1,62 +1,78 @@
-// Reduced-precision box area
+// SAH log area of a box
 
-module sah_area
-  import sbvh_pkg::*;
-(
-  input  logic        clk,
-  input  cbox_t       box,
-  output logic [23:0] area
+module sah_area (
+  input  logic             clk,
+  input  logic [2:0][10:0] extent,
+  input  logic             empty,
+  input  logic [6:0]       offset,
+  input  logic             offset_none,
+  output logic [8:0]       area,
+  output logic             none
 );
 
-  logic [2:0][10:0] extent;
-  logic [2:0][5:0]  mantissa;
-  logic [2:0][2:0]  shift;
-  logic             reversed;
+  // Take the logs of the extents and their pairwise sums
+  logic [2:0][6:0] extent_log;
 
-  // Find the extents and their six-bit mantissas
-  always_comb begin
-    reversed = 1'b0;
-    for (int a = 0; a < 3; a++) begin
-      reversed = reversed | (box.lo[a] > box.hi[a]);
-      extent[a] = {1'b0, box.hi[a]} - {1'b0, box.lo[a]} + 11'd1;
-      shift[a] = 3'd0;
-      for (int b = 6; b < 11; b++) begin
-        if (extent[a][b]) begin
-          shift[a] = 3'(b - 5);
-        end
-      end
-      mantissa[a] = 6'(extent[a] >> shift[a]);
-    end
+  for (genvar i = 0; i < 3; i++) begin : g_axis
+    sah_log #(.WIDTH(11)) u_log (
+      .value     (extent[i]),
+      .log_value (extent_log[i]),
+      .none      ()
+    );
   end
 
-  logic [2:0][5:0] mantissa_q;
-  logic [2:0][2:0] shift_q;
-  logic            empty_q;
+  logic [7:0] pair_xy;
+  logic [7:0] pair_yz;
+  logic [7:0] pair_zx;
+  logic       none1;
+  logic [6:0] offset1;
 
   always_ff @(posedge clk) begin
-    mantissa_q <= mantissa;
-    shift_q <= shift;
-    empty_q <= reversed;
+    pair_xy <= 8'(extent_log[0]) + 8'(extent_log[1]);
+    pair_yz <= 8'(extent_log[1]) + 8'(extent_log[2]);
+    pair_zx <= 8'(extent_log[2]) + 8'(extent_log[0]);
+    none1 <= empty || offset_none;
+    offset1 <= offset;
   end
 
-  logic [21:0] sum;
-  logic [21:0] keep;
-  logic [3:0]  scale;
+  // Sum the first two products, with the offset added to both terms
+  logic [8:0] first_sum;
+  logic [8:0] first_sum_q;
+  logic [8:0] third_q;
+  logic       none2;
 
-  // Sum the aligned pairwise products and keep the eight leading bits
-  always_comb begin
-    sum = '0;
-    for (int a = 0; a < 3; a++) begin
-      scale = {1'b0, shift_q[a]} + {1'b0, shift_q[(a + 1) % 3]};
-      sum = sum + ((22'(mantissa_q[a]) * 22'(mantissa_q[(a + 1) % 3])) << scale);
-    end
-    for (int b = 0; b < 22; b++) begin
-      keep[b] = (b >= 14) ? 1'b1 : ~|(sum >> (b + 8));
-    end
-  end
+  sah_log_add #(.WIDTH(9)) u_first (
+    .a        ({1'b0, pair_xy}),
+    .a_none   (1'b0),
+    .b        ({1'b0, pair_yz}),
+    .b_none   (1'b0),
+    .offset   ({2'b00, offset1}),
+    .sum      (first_sum),
+    .sum_none ()
+  );
 
   always_ff @(posedge clk) begin
-    area <= empty_q ? 24'd0 : {2'b00, sum & keep};
+    first_sum_q <= first_sum;
+    third_q <= {1'b0, pair_zx} + {2'b00, offset1};
+    none2 <= none1;
+  end
+
+  // Add the third product
+  logic [8:0] total;
+
+  sah_log_add #(.WIDTH(9)) u_second (
+    .a        (first_sum_q),
+    .a_none   (1'b0),
+    .b        (third_q),
+    .b_none   (1'b0),
+    .offset   (9'd0),
+    .sum      (total),
+    .sum_none ()
+  );
+
+  always_ff @(posedge clk) begin
+    area <= total;
+    none <= none2;
   end
 
 endmodule

@@ -1,49 +1,80 @@
 // Unsplit cost test for one straddler
 
 module unsplit_test (
-  input  logic               clk,
-  input  logic [23:0]        area_left,
-  input  logic [23:0]        area_right,
-  input  logic [7:0]         left_mantissa,
-  input  logic [3:0]         left_shift,
-  input  logic [7:0]         right_mantissa,
-  input  logic [3:0]         right_shift,
-  input  logic signed [41:0] limit_left,
-  input  logic signed [41:0] limit_right,
-  input  logic signed [41:0] balance,
-  output logic [39:0]        cost_left,
-  output logic [39:0]        cost_right,
-  output logic               whole_left,
-  output logic               whole_right
+  input  logic       clk,
+  input  logic       init,
+  input  logic [8:0] base_cost,
+  input  logic [8:0] area_left,
+  input  logic       area_left_none,
+  input  logic [8:0] area_right,
+  input  logic       area_right_none,
+  output logic       whole_left,
+  output logic       whole_right
 );
 
-  // multiply by the count mantissas
-  logic [31:0] product_left;
-  logic [31:0] product_right;
-  logic [3:0]  shift_left_q;
-  logic [3:0]  shift_right_q;
+  // Keep the terms of the start-up item, which come with one reference fewer on each side
+  logic [8:0] moved_right_term;
+  logic       moved_right_none;
+  logic [8:0] moved_left_term;
+  logic       moved_left_none;
 
   always_ff @(posedge clk) begin
-    product_left <= area_left * left_mantissa;
-    product_right <= area_right * right_mantissa;
-    shift_left_q <= left_shift;
-    shift_right_q <= right_shift;
+    if (init) begin
+      moved_right_term <= area_left;
+      moved_right_none <= area_left_none;
+      moved_left_term <= area_right;
+      moved_left_none <= area_right_none;
+    end
   end
 
-  // scale by the count exponents
-  assign cost_left = 40'(product_left) << shift_left_q;
-  assign cost_right = 40'(product_right) << shift_right_q;
+  // Cost the reference whole on the left (C1) and whole on the right (C2)
+  logic [8:0] cost_left;
+  logic       cost_left_none;
+  logic [8:0] cost_right;
+  logic       cost_right_none;
 
-  // compare against the node constants
-  logic signed [41:0] cost_left_signed;
-  logic signed [41:0] cost_right_signed;
-  logic signed [41:0] difference;
+  sah_log_add #(.WIDTH(9)) u_left (
+    .a        (area_left),
+    .a_none   (area_left_none),
+    .b        (moved_left_term),
+    .b_none   (moved_left_none),
+    .offset   (9'd0),
+    .sum      (cost_left),
+    .sum_none (cost_left_none)
+  );
 
-  assign cost_left_signed = 42'(cost_left);
-  assign cost_right_signed = 42'(cost_right);
-  assign difference = cost_left_signed - cost_right_signed - balance;
+  sah_log_add #(.WIDTH(9)) u_right (
+    .a        (moved_right_term),
+    .a_none   (moved_right_none),
+    .b        (area_right),
+    .b_none   (area_right_none),
+    .offset   (9'd0),
+    .sum      (cost_right),
+    .sum_none (cost_right_none)
+  );
 
-  assign whole_left = (cost_left_signed < limit_left) && (difference <= 42'sd0);
-  assign whole_right = (cost_right_signed < limit_right);
+  logic [8:0] cost_left_q;
+  logic       cost_left_none_q;
+  logic [8:0] cost_right_q;
+  logic       cost_right_none_q;
+
+  always_ff @(posedge clk) begin
+    cost_left_q <= cost_left;
+    cost_left_none_q <= cost_left_none;
+    cost_right_q <= cost_right;
+    cost_right_none_q <= cost_right_none;
+  end
+
+  // Compare against the split cost C0, with none below every cost
+  logic left_below_base;
+  logic right_below_base;
+  logic right_below_left;
+
+  assign left_below_base = cost_left_none_q || (cost_left_q < base_cost);
+  assign right_below_base = cost_right_none_q || (cost_right_q < base_cost);
+  assign right_below_left = !cost_left_none_q && (cost_right_none_q || (cost_right_q < cost_left_q));
+
+  assign whole_left = left_below_base && !right_below_left;
+  assign whole_right = !whole_left && right_below_base;
 
 endmodule
