@@ -178,65 +178,134 @@ logic.
 SAH evaluation
 --------------
 
-The surface area and cost arithmetic is reduced in precision, so that the
-multipliers are 6 by 6 and 8 by 8 bits. ``T6(x)`` and ``T8(x)`` clear every
-bit of ``x`` below its 6 or 8 most significant bits.
+The evaluator works on logarithms, so that every product of the surface area
+heuristic becomes an addition and every sum becomes a small table look-up.
+A value ``x`` stands as ``lg(x)``, its base-2 logarithm in eighths of a bit,
+and the value 0 stands as *none*. All values are exact integers, and the
+RTL matches the model bit for bit.
 
-* Extent on an axis: ``d = hi - lo + 1`` cells (1 to 1024).
-* Area of a box: ``A(box) = T8(T6(dx) T6(dy) + T6(dy) T6(dz) + T6(dz) T6(dx))``,
-  and 0 for an empty box. This is half the surface area, since the factor
-  two is common to every candidate.
-* Candidate cost: ``C = A(L) T8(NL) + A(R) T8(NR)``.
+For an integer ``x >= 1``, let ``p = floor(log2 x)`` and let ``f`` be the
+three bits just below the leading one (zero-padded when ``p < 3``). Then
+``lg(x) = 8 p + LOG8[f]``, where ``LOG8[f] = round(8 log2(1 + f/8))``:
+
+===== === === === === === === === ===
+f      0   1   2   3   4   5   6   7
+LOG8   0   1   3   4   5   6   6   7
+===== === === === === === === === ===
+
+The log of a product is the sum of the logs, and a sum with none is none.
+The log of a sum of two values ``a`` and ``b`` is
+
+``la(a, b) = max(a, b) + ADD8[min(|a - b|, 31)]``,
+
+with ``ADD8[d] = round(8 log2(1 + 2^(-d/8)))``. A none operand drops out, so
+``la`` returns the other one. The table is computed once with exact rounding,
+and no entry lies near a half:
+
+===== === === === === === === === === === === === === === === === ===
+d      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+ADD8   8   8   7   7   6   6   5   5   5   4   4   4   3   3   3   3
+d     16  17  18  19  20  21  22  23  24  25  26  27  28  29  30  31
+ADD8   3   2   2   2   2   2   2   1   1   1   1   1   1   1   1   1
+===== === === === === === === === === === === === === === === === ===
+
+Areas and costs
+~~~~~~~~~~~~~~~
+
+The extent of a box on an axis is ``d = hi - lo + 1`` cells (1 to 1024). With
+``lx``, ``ly`` and ``lz`` the logs of the three extents, the log area of the
+box is
+
+``lgA = la(la(lx + ly, ly + lz), lz + lx)``,
+
+and none for an empty box. This is half the surface area, since the factor
+two is common to every candidate.
 
 For plane ``k`` on axis ``a``, the object candidate has ``L`` the union of
 the object boxes of bins 0 to ``k - 1``, ``R`` that of bins ``k`` to 7, and
 ``NL`` and ``NR`` the sums of the object counts. The spatial candidate has
 ``L`` and ``R`` from the piece boxes, ``NL`` the sum of entry counts of bins
-0 to ``k - 1`` and ``NR`` the sum of exit counts of bins ``k`` to 7. A
-candidate is valid when ``NL > 0`` and ``NR > 0``.
+0 to ``k - 1`` and ``NR`` the sum of exit counts of bins ``k`` to 7. The log
+cost of a candidate is
 
-The best object candidate and the best spatial candidate are the valid ones
-with the least cost, ties to the lower axis and then the lower plane.
-``N`` is the sum of the object counts, ``A_P`` the area of the union of all
-object boxes, and ``V`` the area of ``L`` intersected with ``R`` for the
-best object candidate. The spatial split is taken when all of these hold:
+``lgC = la(lgA(L) + lg(NL), lgA(R) + lg(NR))``.
 
-* a valid spatial candidate exists and, if a valid object candidate
-  exists, its cost is lower,
-* if a valid object candidate exists, ``V * 65536 > overlap_threshold * A_P``,
+A candidate is valid when ``NL > 0`` and ``NR > 0``. A cost of none never
+wins a compare. The best object candidate and the best spatial candidate are
+the valid ones with the least ``lgC``, ties to the lower axis and then the
+lower plane.
+
+Rules
+~~~~~
+
+``N`` is the sum of the object counts, ``lgA_P`` the log area of the union
+of all object boxes, and ``lgV`` the log area of ``L`` intersected with
+``R`` for the best object candidate, all from the bins of axis x. The
+spatial split is taken when all of these hold:
+
+* a valid spatial candidate exists and, if a valid object candidate exists,
+  its cost is lower,
+* if a valid object candidate exists, its overlap passes the threshold, which
+  is ``lgV + 128 > lg(overlap_threshold) + lgA_P`` (128 stands for the factor
+  65536). An empty overlap never passes, and any overlap that is not empty
+  passes a threshold of 0,
 * its duplicates ``NL + NR - N`` fit the remaining duplicate budget,
 * ``NL + NR <= 65535``, because child counts are 16 bits.
 
 Otherwise the best object candidate is taken. With no valid candidate the
-status is ``NO_SPLIT``. With the chosen cost ``C*``, the split cost is
-``T8(T8(trav_cost) A_P) + T8(T8(isect_cost) T8(C*))`` and the leaf cost is
-``T8(T8(isect_cost) T8(T8(N) A_P))``. The status is ``LEAF`` when the split
-cost is not below the leaf cost.
+status is ``NO_SPLIT``. With ``lgC*`` the log cost of the chosen candidate,
+the node is a leaf when the split cost
+
+``la(lg(trav_cost) + lgA_P, lg(isect_cost) + lgC*)``
+
+is not below the leaf cost ``lg(isect_cost) + lg(N) + lgA_P``. A none term
+drops out of the split cost, and none counts as below every value, so that a
+zero cost in the configuration behaves as zero: an ``isect_cost`` of 0 always
+gives ``LEAF``, and a ``trav_cost`` of 0 leaves only the intersection term.
+
+The ``cost`` field of the decision beat carries ``lgC*``, zero-extended.
+
+The eighth-bit steps are about 9% apart, so two candidates whose real costs
+differ by less than that often get the same ``lgC``. The tie then goes to the
+object candidate, because the spatial one must be strictly cheaper.
 
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
 
-The bins of one axis (8 x 168 bits = 1,344 bits) are taken per cycle, so
-the three axes enter on successive cycles.
+The bins of one axis (8 x 168 bits = 1,344 bits) are taken per cycle, so the
+three axes enter on successive cycles. Each axis is read twice. The first
+read feeds the cost pipeline. The second comes when the axis's candidates
+have been compared, and gives the boxes and counts of a new best, so these
+never travel down the pipeline.
 
-====== ============================================================
+====== ====================================================================
 Cycle  Step
-====== ============================================================
-0      last bin update
-1      axis x taken (y at 2, z at 3)
-2-3    prefix and suffix sweeps of boxes and counts
-4-5    areas of the 28 candidate boxes
-6-7    cost multiplies and sums
-8      best object and best spatial of the axis
-9      running best over the axes, after axis z at cycle 10
-11-12  overlap area of the best object candidate, leaf and split costs
-13     threshold, budget, overflow and leaf rules
-14     decision beat formed
-15     decision beat in the port register
-====== ============================================================
+====== ====================================================================
+0      last bin update, ``bin_done``
+1      axis x taken (y at 2, z at 3), prefix and suffix sweeps
+2      extents of the 28 candidate boxes, the node box and the 7 overlaps,
+       logs of the counts
+3      logs of the extents and their pairwise sums
+4      first log sum of each area, with the count log added
+5      second log sum: ``lgA + lg(N)`` of each candidate side, ``lgA_P``,
+       ``lgV``
+6      14 candidate costs, overlap tests of the 7 object candidates
+7      running best of each type against the 7 new candidates (y at 8, z
+       at 9); axis x read again
+8      boxes and counts of a new best, duplicate budget and count tests
+       (y at 9, z at 10)
+10     split costs of both best candidates, cost compare
+11     threshold, budget, overflow and leaf rules, decision formed
+12     ``decision_valid``
+====== ====================================================================
 
-That is 15 cycles against the 16 that the interface allows. An assertion in
-the RTL checks the bound on every node.
+``decision_valid`` comes exactly 12 cycles after ``bin_done``, and the port
+register adds one, against the 16 that the interface allows. An assertion in
+the RTL checks the bound on every node. The overlap extent of an object
+candidate needs no second sweep. Because ``L`` and ``R`` together cover the
+node box, the overlap extent on each axis is ``dL + dR - dP``, with ``dP``
+the node extent, and the overlap is empty when that is not positive on some
+axis.
 
 Partition
 ---------
@@ -249,15 +318,22 @@ the plane, and otherwise it straddles.
 
 A straddler is placed whole on one side when that costs less. With ``B``
 the reference box in cells, and ``L``, ``R``, ``NL`` and ``NR`` of the chosen
-spatial candidate:
+spatial candidate, the three log costs are:
 
-* ``C0 = A(L) T8(NL) + A(R) T8(NR)``,
-* ``C1 = A(L + B) T8(NL) + A(R) T8(NR - 1)``, the reference whole on the left,
-* ``C2 = A(L) T8(NL - 1) + A(R + B) T8(NR)``, the reference whole on the right.
+* ``C0 = la(lgA(L) + lg(NL), lgA(R) + lg(NR))``, the split, which is the
+  ``lgC*`` of the decision,
+* ``C1 = la(lgA(L + B) + lg(NL), lgA(R) + lg(NR - 1))``, the reference whole
+  on the left,
+* ``C2 = la(lgA(L) + lg(NL - 1), lgA(R + B) + lg(NR))``, the reference whole
+  on the right.
 
-If ``C1 < C0`` and ``C1 <= C2`` it goes whole to the left, else if
-``C2 < C0`` whole to the right, else it is split. ``NL`` and ``NR`` stay as
-the bins gave them for the whole node.
+A count of 0 gives a none term, which drops out. If ``C1 < C0`` and
+``C1 <= C2`` the reference goes whole to the left, else if ``C2 < C0`` whole
+to the right, else it is split. ``NL`` and ``NR`` stay as the bins gave them
+for the whole node. The partition unit takes ``C0`` from the decision and
+forms the two terms with ``NL - 1`` and ``NR - 1`` from a start-up item at the
+beginning of the pass, so each straddler needs only two log areas and two log
+sums.
 
 A split straddler gives two child references. The left box in cells is the
 union of the segment at the plane (as a lane computes it, in cells 0 to
