@@ -1,6 +1,8 @@
 // SAH log area of a box
 
-module sah_area (
+module sah_area #(
+  parameter bit OFFSET = 1'b1
+) (
   input  logic             clk,
   input  logic [2:0][10:0] extent,
   input  logic             empty,
@@ -10,8 +12,11 @@ module sah_area (
   output logic             none
 );
 
-  // Take the logs of the extents and their pairwise sums
+  // Take the logs of the extents
   logic [2:0][6:0] extent_log;
+  logic [2:0][6:0] extent_log_q;
+  logic            none1;
+  logic [6:0]      offset1;
 
   for (genvar i = 0; i < 3; i++) begin : g_axis
     sah_log #(.WIDTH(11)) u_log (
@@ -21,39 +26,40 @@ module sah_area (
     );
   end
 
-  logic [7:0] pair_xy;
-  logic [7:0] pair_yz;
-  logic [7:0] pair_zx;
-  logic       none1;
-  logic [6:0] offset1;
-
   always_ff @(posedge clk) begin
-    pair_xy <= 8'(extent_log[0]) + 8'(extent_log[1]);
-    pair_yz <= 8'(extent_log[1]) + 8'(extent_log[2]);
-    pair_zx <= 8'(extent_log[2]) + 8'(extent_log[0]);
-    none1 <= empty || offset_none;
-    offset1 <= offset;
+    extent_log_q <= extent_log;
+    none1 <= empty || (OFFSET && offset_none);
   end
 
-  // Sum the first two products, with the offset added to both terms
+  // Hold the offset for the first sum, where it is added
+  if (OFFSET) begin : g_offset
+    always_ff @(posedge clk) begin
+      offset1 <= offset;
+    end
+  end else begin : g_no_offset
+    assign offset1 = 7'd0;
+  end
+
+  // Sum the first two products with the offset. Both share the y extent, so their log sum
+  // is ly plus the log sum of lx and lz.
   logic [8:0] first_sum;
   logic [8:0] first_sum_q;
   logic [8:0] third_q;
   logic       none2;
 
   sah_log_add #(.WIDTH(9)) u_first (
-    .a        ({1'b0, pair_xy}),
+    .a        ({2'b00, extent_log_q[0]}),
     .a_none   (1'b0),
-    .b        ({1'b0, pair_yz}),
+    .b        ({2'b00, extent_log_q[2]}),
     .b_none   (1'b0),
-    .offset   ({2'b00, offset1}),
+    .offset   (9'(extent_log_q[1]) + 9'(offset1)),
     .sum      (first_sum),
     .sum_none ()
   );
 
   always_ff @(posedge clk) begin
     first_sum_q <= first_sum;
-    third_q <= {1'b0, pair_zx} + {2'b00, offset1};
+    third_q <= 9'(extent_log_q[2]) + 9'(extent_log_q[0]) + 9'(offset1);
     none2 <= none1;
   end
 

@@ -138,6 +138,7 @@ module sah_eval
 
   // Measure the extents and take the logs of the counts
 
+  // Extent in cells, zero or negative for an empty box
   function automatic logic [11:0] span(input cell_t lo, input cell_t hi);
     return {2'b00, hi} - {2'b00, lo} + 12'd1;
   endfunction
@@ -157,16 +158,20 @@ module sah_eval
         for (int k = 1; k < 8; k++) begin
           empty[t][s][k] = 1'b0;
           for (int i = 0; i < 3; i++) begin
-            extent[t][s][k][i] = 11'(span(box_q[t][s][k].lo[i], box_q[t][s][k].hi[i]));
-            empty[t][s][k] = empty[t][s][k] | (box_q[t][s][k].lo[i] > box_q[t][s][k].hi[i]);
+            logic [11:0] width;
+            width = span(box_q[t][s][k].lo[i], box_q[t][s][k].hi[i]);
+            extent[t][s][k][i] = width[10:0];
+            empty[t][s][k] = empty[t][s][k] | width[11] | (width == 12'd0);
           end
         end
       end
     end
     node_empty = 1'b0;
     for (int i = 0; i < 3; i++) begin
-      node_extent[i] = 11'(span(node_box_q.lo[i], node_box_q.hi[i]));
-      node_empty = node_empty | (node_box_q.lo[i] > node_box_q.hi[i]);
+      logic [11:0] width;
+      width = span(node_box_q.lo[i], node_box_q.hi[i]);
+      node_extent[i] = width[10:0];
+      node_empty = node_empty | width[11] | (width == 12'd0);
     end
 
     // The object children cover the node box, so the overlap extent on an axis is the sum
@@ -241,7 +246,7 @@ module sah_eval
     end
   end
 
-  sah_area u_node_area (
+  sah_area #(.OFFSET(1'b0)) u_node_area (
     .clk         (eval_clk),
     .extent      (node_extent_q),
     .empty       (node_empty_q),
@@ -252,7 +257,7 @@ module sah_eval
   );
 
   for (genvar k = 1; k < 8; k++) begin : g_overlap
-    sah_area u_overlap_area (
+    sah_area #(.OFFSET(1'b0)) u_overlap_area (
       .clk         (eval_clk),
       .extent      (overlap_extent_q[k]),
       .empty       (overlap_empty_q[k]),
