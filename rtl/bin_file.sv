@@ -164,7 +164,7 @@ module bin_file
 
   // Read one axis
 
-  localparam int READ_WINDOW = 8;
+  localparam int READ_WINDOW = 10;
 
   logic [3:0] read_count;
   logic       read_clk;
