@@ -5,6 +5,7 @@ PYTHON ?= python3
 LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbvh_builder.sv)
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all ci model-test cases cases-check bench function early placed-def
 
@@ -42,4 +43,4 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model-test cases-check function place check_floorplan early
+ci: model-test cases-check function reset-check place check_floorplan early

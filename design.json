@@ -26,6 +26,8 @@
     "rtl/sah_area.sv",
     "rtl/sah_cost.sv",
     "rtl/sah_eval.sv",
+    "rtl/sah_log.sv",
+    "rtl/sah_log_add.sv",
     "rtl/sah_sweep.sv",
     "rtl/sbvh_builder.sv",
     "rtl/send_buffer.sv",
@@ -37,7 +39,6 @@
     "rtl/staging_bank.sv",
     "rtl/staging_buffer.sv",
     "rtl/sync_2ff.sv",
-    "rtl/t8_split.sv",
     "rtl/unsplit_test.sv",
     "rtl/vertex_bank.sv",
     "rtl/vertex_buffer.sv"

@@ -440,6 +440,60 @@ sah_eval       sweeps, areas, costs, rules             18,000
 partition      classify, re-clip, unsplit, FP32        12,000
 ============== ===================================== ==================
 
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers. The
+time left for the logic inside the block is the period less the outside
+delay, the setup uncertainty (27 ps) and the allowance of 45 ps (5% of the
+period) by which a port register's clock may differ from the mean. The 5%
+derates and the flop's own setup or clock-to-output come out of what is
+left.
+
+=================== ============= ============= =========================================
+Port group          Outside delay Inside, ps    Use of the inside time
+=================== ============= ============= =========================================
+AXI inputs          585 ps        243           input buffer, about 20 um of wire, flop
+AXI outputs         585 ps        243           clock-to-output, buffer, wire to the pin
+AXI sender readies  585 ps        243           load enable of the channel's output register
+                                                through a split buffer tree, about 200 ps
+command inputs      360 ps        468           port flop
+result outputs      405 ps        423           port flop
+result ready        360 ps        468           load enable of the result register
+=================== ============= ============= =========================================
+
+So every AXI port flop is placed within about 20 um of its pin, and the
+ready inputs drive nothing but their register's enable.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long edge north, sized for 62% starting
+utilization of cells and macros over the core. The macros stand in one row
+along the south edge, from west to east the staging column (both
+fakeram7_64x256 stacked, 93.6 um), the four reference macros, the four
+vertex macros and the column of both fakeram7_256x32. Each pair of pin edges
+faces a 12 um channel (MY, channel, R0), and every channel opens north into
+the logic. The macros obstruct M1 to M4 only, so signals cross them on M5 to
+M7. The AXI pins are on the north edge (AW, W and B over the west half, AR
+and R over the east half), the command and result pins on the west edge, and
+the clock, resets and scan pins on the south edge, with ``core_clk`` in the
+channel nearest the middle.
+
+========================================= ============================
+Quantity                                  Value (run 003, ``LANES`` = 1)
+========================================= ============================
+standard cells after synthesis            31,935 um2
+macros                                    15,050 um2
+core at 62%                               75,782 um2
+core, snapped to rows and sites           337.18 x 223.56 um
+die, with a 2.16 um margin                341.50 x 227.88 um
+macro row with five 12 um channels        235 um
+========================================= ============================
+
+The outline is set by the utilization, not by the macro row. It is not
+frozen yet, because the cell count is still being reduced (see Size).
+
 Clocking and reset
 ------------------
 

@@ -315,7 +315,7 @@ module axi_wr
   always_ff @(posedge clk) begin
     if (w_load) begin
       m_axi_wdata <= elastic_head;
-      m_axi_wlast <= w_next_last;
+      m_axi_wlast <= w_next && w_next_last;
       m_axi_wstrb <= {32{!flushing}};
     end
   end
