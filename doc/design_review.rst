@@ -157,3 +157,74 @@ the specification and the test plan before the RTL was written.
      - The clip works on the window of the plane that covers the vertices'
        rounding, so the segment stays outward.
      - model self-test; case ``edges``
+
+Review of the changes
+---------------------
+
+The changes that the first synthesis and the second review brought (the
+power-on reset, the power-of-two node grid, the clip and bin rules, the
+log-domain SAH arithmetic, ``LANES`` = 1, the binning depth, and the
+records of converted references) were reviewed in the same way. Rows C1 to
+C8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Each axis has its own grid unit, but areas were taken from cell
+       extents as if the cells were cubes. Node x 0 to 1024, y 0 to 1, z 0
+       to 1024 gives 512 cells on every axis, and two layers of tiles in y
+       then choose a y split whose true cost is twice that of the x split.
+     - high
+     - Add eight times the axis's grid exponent above the node's smallest
+       to the log of each extent, which is exact for powers of two.
+     - open; a case with unequal axis exponents is to be added
+   * - C2
+     - After the log-domain SAH and the records, about 171,500 cells remain
+       against the 110,000 that the sign-off machine fits in one level.
+     - high
+     - No fix yet. Further cuts are needed, and ``LANES`` cannot go below 1.
+     - synthesis counts in the run records; open in ``signoff/pending``
+   * - C3
+     - In the second pass of a large node, a fetch write, a setup read and a
+       partition read of each reference on two single-port banks allow at
+       most 0.67 references a cycle.
+     - medium
+     - Read each reference once in that pass and give the data to setup and
+       partition both.
+     - the records change; the bench to print the large node's rate
+   * - C4
+     - ``rst_n`` withdraws a result beat that ``res_ready`` has not taken.
+     - low
+     - The interface now states that the scheduler drops such a beat.
+     - interface, Reset
+   * - C5
+     - Scan shift leaves arbitrary outstanding counts, and a later ``rst_n``
+       drain waits for ever.
+     - low
+     - The interface now requires ``por_n`` after every scan shift.
+     - interface, Reset
+   * - C6
+     - A decision beat queued behind earlier beats that ``res_ready`` holds
+       appears more than 16 cycles after the last bin update.
+     - low
+     - The interface states the bound for a free result port, as the RTL
+       assertion checks it.
+     - interface, Decision latency
+   * - C7
+     - The longest drain after ``rst_n`` was not stated.
+     - low
+     - The interface now bounds it by the owed read and write beats.
+     - interface, Reset
+   * - C8
+     - The log-add table ends at a difference of 31, where its entry is 1,
+       while exact rounding gives 0 from 36 up, so la(200, 100) is 201.
+     - low
+     - Extend the table to 36. This changes SAH quality only.
+     - open, with C1

@@ -242,7 +242,8 @@ Reset
 ``por_n`` is the power-on reset. While it is low every register of the
 builder, the AXI port registers and the outstanding counts included, is
 reset. ``por_n`` must be low for at least four cycles after power-up, with
-the L2 port idle.
+the L2 port idle, and again after every scan shift, because shifting leaves
+arbitrary values in the outstanding counts that only ``por_n`` clears.
 
 ``rst_n`` resets the builder's logic but not its AXI port registers or its
 outstanding counts, because the L2 crossbar is not reset with the builder.
@@ -255,19 +256,28 @@ While ``rst_n`` is low, and afterwards until the AXI ports are idle:
 * every R and B beat that is outstanding is accepted and discarded,
 * ``cmd_ready`` and ``res_valid`` are low, and no new transaction starts.
 
+The result port is not drained. A result beat that is presented and not yet
+taken when ``rst_n`` falls is withdrawn, so the scheduler must drop a beat
+that it has not taken when it asserts ``rst_n``.
+
 Both resets pass through a two-flop synchronizer and one pipeline flop per
 unit. When ``rst_n`` and ``por_n`` are sampled high at rising edge 1 and
 nothing is outstanding, ``cmd_ready`` is first high after rising edge 4, so
 the first command beat can be taken at rising edge 5. With transactions
 outstanding, ``cmd_ready`` rises 4 cycles after the last of them has
-completed. The longest drain is set by the L2 port's latency, because the
-builder only waits for responses that it is owed.
+completed. The builder only waits for responses that it is owed, at most
+64 read bursts of up to 16 beats and 8 write bursts with their remaining W
+beats, so with an L2 read latency of ``L`` cycles and every ready high the
+longest drain is ``L`` plus 1,024 R beats and 128 W beats, about ``L`` +
+1,160 cycles, and ``cmd_ready`` follows 4 cycles later.
 
 Decision latency
 ----------------
 
 The split decision beat is presented (``res_valid`` high with the decision
-beat) at most 16 cycles after the node's last bin update. For a reference
+beat) at most 16 cycles after the node's last bin update, when the result
+port has taken every earlier beat by then. A decision beat that waits behind
+earlier beats held by ``res_ready`` is presented as soon as they are taken. For a reference
 that straddles no bin plane on any axis, fetched while the binning pipeline
 is idle, its bin update takes place ``BIN_DEPTH`` = 16 cycles after the
 rising edge at which the second R beat of its triangle is taken. The
