@@ -196,30 +196,57 @@ LOG8   0   1   3   4   5   6   6   7
 The log of a product is the sum of the logs, and a sum with none is none.
 The log of a sum of two values ``a`` and ``b`` is
 
-``la(a, b) = max(a, b) + ADD8[min(|a - b|, 31)]``,
+``la(a, b) = max(a, b) + ADD8[min(|a - b|, 36)]``,
 
 with ``ADD8[d] = round(8 log2(1 + 2^(-d/8)))``. A none operand drops out, so
 ``la`` returns the other one. The table is computed once with exact rounding,
-and no entry lies near a half:
+and no entry lies near a half. It is 0 from ``d = 36`` on, so a value 36 or
+more below the other drops out exactly:
 
 ===== === === === === === === === === === === === === === === === ===
 d      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
 ADD8   8   8   7   7   6   6   5   5   5   4   4   4   3   3   3   3
 d     16  17  18  19  20  21  22  23  24  25  26  27  28  29  30  31
 ADD8   3   2   2   2   2   2   2   1   1   1   1   1   1   1   1   1
+d     32  33  34  35  36
+ADD8   1   1   1   1   0
 ===== === === === === === === === === === === === === === === === ===
 
 Areas and costs
 ~~~~~~~~~~~~~~~
 
-The extent of a box on an axis is ``d = hi - lo + 1`` cells (1 to 1024). With
-``lx``, ``ly`` and ``lz`` the logs of the three extents, the log area of the
-box is
+The extent of a box on an axis is ``d = hi - lo + 1`` cells (1 to 1024). A
+cell of axis ``a`` is ``64 x 2^e_a`` long, so the extents are measured in the
+node's smallest cell by adding ``8 s_a`` to their logs, where ``s_a`` is the
+scale of the axis. With ``lx``, ``ly`` and ``lz`` the scaled logs
+``lg(d_a) + 8 s_a`` of the three extents, the log area of the box is
 
 ``lgA = la(la(lx + ly, ly + lz), lz + lx)``,
 
-and none for an empty box. This is half the surface area, since the factor
-two is common to every candidate.
+and none for an empty box. This is half the surface area in the node's
+smallest cell, since the factor two and the smallest cell's area are common
+to every candidate. The same scales apply to every area of the node: the
+candidates, ``lgA_P``, ``lgV`` and the unsplit test of the partition unit.
+
+The scale of an axis is its grid exponent above the least of the node's
+three, except that each step between the exponents in increasing order counts
+at most 16. For exponents ``e1 <= e2 <= e3`` on axes ``a1``, ``a2`` and
+``a3``:
+
+========= ======================================
+Axis      Scale
+========= ======================================
+``a1``    0
+``a2``    ``min(e2 - e1, 16)``
+``a3``    ``min(e2 - e1, 16) + min(e3 - e2, 16)``
+========= ======================================
+
+A scale is therefore 0 to 32. A step of 16 adds 128 to the log, which puts
+every product without the coarser axes at least 48 below the products with
+them, past the end of ``ADD8`` even after one log sum. The cap thus moves all
+areas of a node by one constant and changes no decision, while the areas and
+costs stay within 10 bits. For example, a node 1024 x 1 x 1024 in size has
+exponents -5, -15 and -5 and scales 10, 0 and 10.
 
 For plane ``k`` on axis ``a``, the object candidate has ``L`` the union of
 the object boxes of bins 0 to ``k - 1``, ``R`` that of bins ``k`` to 7, and
@@ -282,7 +309,8 @@ never travel down the pipeline.
 Cycle  Step
 ====== ====================================================================
 0      last bin update, ``bin_done``
-1      axis x taken (y at 2, z at 3), prefix and suffix sweeps
+1      axis x taken (y at 2, z at 3), prefix and suffix sweeps, axis
+       scales from the grid (steps at 0 and 1)
 2      extents of the 28 candidate boxes, the node box and the 7 overlaps,
        logs of the counts
 3      logs of the extents and their pairwise sums

@@ -466,9 +466,9 @@ def _log8_table():
 
 
 def _add8_table():
-    """round(8 log2(1 + 2^(-d/8))) for d = 0..31, by exact integer comparisons."""
+    """round(8 log2(1 + 2^(-d/8))) for d = 0..36, by exact integer comparisons."""
     table = []
-    for d in range(32):
+    for d in range(37):
         n = 0
         while _log_at_least(d, n + 1):
             n += 1
@@ -537,16 +537,36 @@ def lless(a, b):
     return a < b
 
 
-def area(box):
+UNIT_SCALE = (0, 0, 0)
+SCALE_GAP = 16
+
+
+def axis_scale(node_grid):
+    """Log2 of each axis's cell over the node's smallest cell.
+
+    Each step between the exponents in order is capped at SCALE_GAP. A capped step leaves
+    the products without the coarser axes past the end of ADD8, so the cap moves every
+    area of the node by one constant and changes no decision.
+    """
+    exponents = [g.exponent for g in node_grid]
+    order = sorted(range(3), key=lambda a: exponents[a])
+    scale = [0, 0, 0]
+    for low, high in zip(order, order[1:]):
+        scale[high] = scale[low] + min(exponents[high] - exponents[low], SCALE_GAP)
+    return tuple(scale)
+
+
+def area(box, scale=UNIT_SCALE):
     """Log of the half surface area of a cell box, None when empty."""
     if box is None or cbox_is_empty(box):
         return None
-    lx, ly, lz = (lg(box[1][i] - box[0][i] + 1) for i in range(3))
+    lx, ly, lz = (lg(box[1][i] - box[0][i] + 1) + 8 * scale[i] for i in range(3))
     return la(la(lx + ly, ly + lz), lz + lx)
 
 
-def candidate_cost(left_box, left_count, right_box, right_count):
-    return la(ladd(area(left_box), lg(left_count)), ladd(area(right_box), lg(right_count)))
+def candidate_cost(left_box, left_count, right_box, right_count, scale=UNIT_SCALE):
+    return la(ladd(area(left_box, scale), lg(left_count)),
+              ladd(area(right_box, scale), lg(right_count)))
 
 
 class Candidate(NamedTuple):
@@ -561,7 +581,7 @@ class Candidate(NamedTuple):
     valid: bool
 
 
-def candidates(bins):
+def candidates(bins, scale=UNIT_SCALE):
     """All 42 candidates, object then spatial for each axis and plane."""
     result = []
     for a in range(3):
@@ -576,7 +596,7 @@ def candidates(bins):
             nl = sum(row[b]["object_count"] for b in range(plane))
             nr = sum(row[b]["object_count"] for b in range(plane, 8))
             result.append(Candidate(a, plane, False, left, right, nl, nr,
-                                    candidate_cost(left, nl, right, nr), nl > 0 and nr > 0))
+                                    candidate_cost(left, nl, right, nr, scale), nl > 0 and nr > 0))
 
             left = EMPTY_BOX
             right = EMPTY_BOX
@@ -587,7 +607,7 @@ def candidates(bins):
             nl = sum(row[b]["entry_count"] for b in range(plane))
             nr = sum(row[b]["exit_count"] for b in range(plane, 8))
             result.append(Candidate(a, plane, True, left, right, nl, nr,
-                                    candidate_cost(left, nl, right, nr), nl > 0 and nr > 0))
+                                    candidate_cost(left, nl, right, nr, scale), nl > 0 and nr > 0))
     return result
 
 
@@ -626,25 +646,25 @@ def best_candidate(cands, spatial):
     return best
 
 
-def sah_decide(bins, cfg, budget):
+def sah_decide(bins, cfg, budget, scale=UNIT_SCALE):
     """Split decision from the bins, the node's configuration and remaining budget."""
-    cands = candidates(bins)
+    cands = candidates(bins, scale)
     best_object = best_candidate(cands, False)
     best_spatial = best_candidate(cands, True)
     total = sum(bins[0][b]["object_count"] for b in range(8))
     node_box = EMPTY_BOX
     for b in range(8):
         node_box = cbox_union(node_box, bins[0][b]["object_box"])
-    node_area = area(node_box)
+    node_area = area(node_box, scale)
     notes = {"candidates": cands, "best_object": best_object, "best_spatial": best_spatial,
-             "N": total, "A_P": node_area, "V": None, "rules": {}}
+             "scale": scale, "N": total, "A_P": node_area, "V": None, "rules": {}}
 
     chosen = best_object
     if best_spatial is not None:
         rules = notes["rules"]
         rules["cheaper"] = best_object is None or best_spatial.cost < best_object.cost
         if best_object is not None:
-            overlap = area(cbox_intersect(best_object.left_box, best_object.right_box))
+            overlap = area(cbox_intersect(best_object.left_box, best_object.right_box), scale)
             notes["V"] = overlap
             if overlap is None:
                 rules["overlap"] = False
@@ -660,7 +680,7 @@ def sah_decide(bins, cfg, budget):
         if all(rules.values()):
             chosen = best_spatial
     elif best_object is not None:
-        notes["V"] = area(cbox_intersect(best_object.left_box, best_object.right_box))
+        notes["V"] = area(cbox_intersect(best_object.left_box, best_object.right_box), scale)
 
     if chosen is None:
         return Decision(ST_NO_SPLIT, notes=notes)
@@ -778,15 +798,17 @@ def union_bounds(children):
     return tuple(bmin), tuple(bmax)
 
 
-def unsplit_choice(decision, ref_box):
+def unsplit_choice(decision, ref_box, scale=UNIT_SCALE):
     """0 whole left, 1 whole right, None split."""
     nl = decision.left_count
     nr = decision.right_count
     left = decision.left_box
     right = decision.right_box
-    c0 = candidate_cost(left, nl, right, nr)
-    c1 = la(ladd(area(cbox_union(left, ref_box)), lg(nl)), ladd(area(right), lg(nr - 1)))
-    c2 = la(ladd(area(left), lg(nl - 1)), ladd(area(cbox_union(right, ref_box)), lg(nr)))
+    c0 = candidate_cost(left, nl, right, nr, scale)
+    c1 = la(ladd(area(cbox_union(left, ref_box), scale), lg(nl)),
+            ladd(area(right, scale), lg(nr - 1)))
+    c2 = la(ladd(area(left, scale), lg(nl - 1)),
+            ladd(area(cbox_union(right, ref_box), scale), lg(nr)))
     if lless(c1, c0) and not lless(c2, c1):
         return 0, (c0, c1, c2)
     if lless(c2, c0):
@@ -798,6 +820,7 @@ def partition_node(refs, convs, decision, node_grid):
     """Child references of a split node, in parent list order on each side."""
     axis = decision.axis
     plane = decision.plane
+    scale = axis_scale(node_grid)
     lists = ([], [])
     duplicates = 0
     for j, (ref, conv) in enumerate(zip(refs, convs)):
@@ -815,7 +838,7 @@ def partition_node(refs, convs, decision, node_grid):
             continue
 
         # straddler
-        choice, _ = unsplit_choice(decision, conv.box)
+        choice, _ = unsplit_choice(decision, conv.box, scale)
         if choice is not None:
             lists[choice].append(Child(j, choice, "moved", word, ref.bmin, ref.bmax))
             continue
@@ -982,7 +1005,7 @@ def run_node(desc, cfg, budget, memory):
     refs = [read_reference(memory, desc, j) for j in range(desc.ref_count)]
     convs = [convert_reference(r.bmin, r.bmax, r.vertices, node_grid) for r in refs]
     bins = bins_of_node(convs)
-    decision = sah_decide(bins, cfg, budget)
+    decision = sah_decide(bins, cfg, budget, axis_scale(node_grid))
     beats = [decision_beat(decision.status, desc.tag, decision)]
     if decision.status != ST_OK:
         beats += children_beats(decision.status, desc.tag)
@@ -1146,7 +1169,8 @@ def trace_node(result, out=sys.stdout):
             "xyz"[c.axis], c.plane, "spatial" if c.spatial else "object ",
             box_text(c.left_box), box_text(c.right_box), c.left_count, c.right_count,
             c.cost, "" if c.valid else " invalid"))
-    write("\nN %d A_P %s V %s rules %s\n" % (notes["N"], notes["A_P"], notes["V"], notes["rules"]))
+    write("\nscale %s N %d A_P %s V %s rules %s\n" % (
+        list(notes["scale"]), notes["N"], notes["A_P"], notes["V"], notes["rules"]))
     for key in ("best_object", "best_spatial"):
         c = notes[key]
         write("%s %s\n" % (key, "none" if c is None else

@@ -363,29 +363,107 @@ def make_bin(object_box, object_count, piece_box, entry, exit_count):
 def test_sah_tables():
     expect(m.LOG8 == [0, 1, 3, 4, 5, 6, 6, 7], "LOG8 %s" % m.LOG8)
     expect(m.ADD8 == [8, 8, 7, 7, 6, 6, 5, 5, 5, 4, 4, 4, 3, 3, 3, 3, 3, 2, 2, 2, 2, 2, 2,
-                      1, 1, 1, 1, 1, 1, 1, 1, 1], "ADD8 %s" % m.ADD8)
+                      1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0], "ADD8 %s" % m.ADD8)
     expect([m.lg(x) for x in (1, 2, 3, 5, 8, 15, 1024, 65535)] == [0, 8, 13, 19, 24, 31, 80, 127],
            "lg of small values")
     expect(m.lg(0) is None and m.la(None, 7) == 7 and m.la(7, None) == 7, "None drops out")
-    expect(m.la(10, 10) == 18 and m.la(100, 40) == 101 and m.la(40, 69) == 70, "la")
+    expect(m.la(10, 10) == 18 and m.la(100, 40) == 100 and m.la(40, 69) == 70, "la")
+    expect(m.la(200, 165) == 201 and m.la(200, 164) == 200 and m.la(200, 100) == 200,
+           "la past the end of the table")
     return "2 tables"
+
+
+def test_axis_scale():
+    # cells of 2^-5 on x and z against 2^-15 on y give 10 bits on x and z
+    node_grid = [m.GridAxis(-5, 0), m.GridAxis(-15, 0), m.GridAxis(-5, 0)]
+    expect(m.axis_scale(node_grid) == (10, 0, 10), "scale %s" % (m.axis_scale(node_grid),))
+    node_grid = [m.GridAxis(70, 0), m.GridAxis(-100, 0), m.GridAxis(-90, 0)]
+    expect(m.axis_scale(node_grid) == (26, 0, 10), "capped scale %s" % (m.axis_scale(node_grid),))
+
+    # Capping the steps between the exponents must shift every area of a node by one
+    # constant, so that no decision changes.
+    rng = random.Random(5)
+    steps = [(0, 0), (16, 16), (17, 3), (3, 17), (15, 40), (40, 15), (16, 100), (100, 100),
+             (12, 14), (30, 1)]
+    boxes = [((0, 0, 0), (hx, hy, hz)) for hx in (0, 1023) for hy in (0, 1023) for hz in (0, 1023)]
+    for _ in range(3000):
+        lo = [rng.randrange(1024) for _ in range(3)]
+        hi = [min(1023, v + rng.choice([0, 1, 7, 100, 1023]) * rng.random()) for v in lo]
+        boxes.append((tuple(lo), tuple(int(v) for v in hi)))
+    checked = 0
+    for low_step, high_step in steps:
+        for order in ((0, 1, 2), (2, 0, 1), (1, 2, 0)):
+            exponents = [0, 0, 0]
+            exponents[order[1]] = low_step
+            exponents[order[2]] = low_step + high_step
+            node_grid = [m.GridAxis(e - 50, 0) for e in exponents]
+            scale = m.axis_scale(node_grid)
+            shifts = set(m.area(box, exponents) - m.area(box, scale) for box in boxes)
+            expect(len(shifts) == 1, "exponents %s scale %s: area shifts %s" % (
+                exponents, scale, sorted(shifts)[:6]))
+            checked += 1
+    return "%d exponent sets" % checked
+
+
+def tile_node():
+    """Two layers of 64 tiles 128 x 128 in x and z, in a node 1024 x 1 x 1024."""
+    memory = m.Memory()
+    vtx_base = 0x40000
+    triangles = []
+    for low, high in ((Fraction(0), Fraction(1, 64)), (Fraction(63, 64), Fraction(1))):
+        for i in range(8):
+            for k in range(8):
+                x, z = 128 * i, 128 * k
+                triangles.append([(x, low, z), (x + 128, high, z), (x, low, z + 128)])
+    for j, tri in enumerate(triangles):
+        for v in range(3):
+            for a in range(3):
+                memory.write32(vtx_base + 36 * j + 12 * v + 4 * a, exact_fp(tri[v][a]))
+        bmin = tuple(exact_fp(min(p[a] for p in tri)) for a in range(3))
+        bmax = tuple(exact_fp(max(p[a] for p in tri)) for a in range(3))
+        memory.words[j] = m.reference_word(j, 0, bmin, bmax)
+    desc = m.Descriptor(node_min=(exact_fp(0),) * 3,
+                        node_max=(exact_fp(1024), exact_fp(1), exact_fp(1024)), tag=0x11,
+                        ref_addr=0, ref_count=len(triangles), vtx_base=vtx_base,
+                        left_addr=0x100000, right_addr=0x200000)
+    return memory, desc
+
+
+def test_unequal_cells():
+    # The node has 512 cells on every axis, but a y cell is 1/1024 of an x or z cell. The
+    # y split makes two children of nearly the whole node's area, and x or z plane 2 makes
+    # two of half of it, so their costs differ by one bit (8).
+    memory, desc = tile_node()
+    result = m.Builder(memory).run(m.descriptor_beats(desc))[0]
+    grid_exponents = [g.exponent for g in result.node_grid]
+    expect(grid_exponents == [-5, -15, -5], "grid exponents %s" % grid_exponents)
+    costs = {}
+    for c in result.decision.notes["candidates"]:
+        if c.valid and not c.spatial:
+            costs[("xyz"[c.axis], c.plane)] = c.cost
+    expect(costs[("y", 1)] == costs[("x", 2)] + 8, "y split %s against x plane 2 %s" % (
+        costs[("y", 1)], costs[("x", 2)]))
+    d = result.decision
+    expect((d.status, d.axis, d.plane, d.spatial, d.left_count, d.right_count)
+           == (m.ST_OK, 0, 2, False, 64, 64), "decision %s" % (d[:8],))
+    return "x plane 2 at cost %d, y at %d" % (costs[("x", 2)], costs[("y", 1)])
 
 
 def test_sah_hand_example():
     # Two references apart on x: R1 x 0..100 y 0..36 z 0..4, R2 x 400..499 y 0..70 z 0..4.
     # lg(d) = 8 p + LOG8[f] with p the leading one and f the three bits below it:
     #   R1 extents 101, 37, 5:  lg 48+5 = 53, 40+1 = 41, 16+3 = 19
-    #      P = 53+41, 41+19, 19+53 = 94, 60, 72;  la(94, 60) = 94 + ADD8[31] = 95
+    #      P = 53+41, 41+19, 19+53 = 94, 60, 72;  la(94, 60) = 94 + ADD8[34] = 95
     #      la(95, 72) = 95 + ADD8[23] = 96 = A(R1)
     #   R2 extents 100, 71, 5:  lg 53, 48, 19;  P = 101, 67, 72
     #      la(101, 67) = 102;  la(102, 72) = 103 = A(R2)
     #   node extents 500, 71, 5: lg 64+7 = 71, 48, 19;  P = 119, 67, 90
-    #      la(119, 67) = 120;  la(120, 90) = 121 = A_P
+    #      la(119, 67) = 119 + ADD8[36] = 119;  la(119, 90) = 120 = A_P
     # Every valid candidate has R1 on one side and R2 on the other, one reference each, and
     # lg(1) = 0, so C = la(96, 103) = 103 + ADD8[7] = 108 for all six. The first, object
     # plane 1 on x, wins, and the spatial one is not cheaper.
-    # Split cost la(lg(301) + 121, lg(1001) + 108) = la(65 + 121, 79 + 108) = 187 + ADD8[1] = 195
-    # Leaf cost lg(1001) + lg(2) + 121 = 79 + 8 + 121 = 208, so the node is split.
+    # Split cost la(lg(301) + 120, lg(1001) + 108) = la(65 + 120, 79 + 108) = 187 + ADD8[2] = 194
+    # Leaf cost lg(1001) + lg(2) + 120 = 79 + 8 + 120 = 207, so the node is split.
     r1 = ((0, 0, 0), (100, 36, 4))
     r2 = ((400, 0, 0), (499, 70, 4))
     both = ((0, 0, 0), (499, 70, 4))
@@ -393,10 +471,10 @@ def test_sah_hand_example():
                      make_bin(both, 2, both, 2, 2))
     expect(m.area(r1) == 96, "A(R1) %s, by hand 96" % m.area(r1))
     expect(m.area(r2) == 103, "A(R2) %s, by hand 103" % m.area(r2))
-    expect(m.area(both) == 121, "A_P %s, by hand 121" % m.area(both))
+    expect(m.area(both) == 120, "A_P %s, by hand 120" % m.area(both))
     d = m.sah_decide(bins, m.Config(301, 1001, 655, 0), 0)
-    expect(d.notes["split_cost"] == 195, "split cost %s" % d.notes["split_cost"])
-    expect(d.notes["leaf_cost"] == 208, "leaf cost %s" % d.notes["leaf_cost"])
+    expect(d.notes["split_cost"] == 194, "split cost %s" % d.notes["split_cost"])
+    expect(d.notes["leaf_cost"] == 207, "leaf cost %s" % d.notes["leaf_cost"])
     expect((d.status, d.axis, d.plane, d.spatial, d.left_count, d.right_count, d.cost)
            == (m.ST_OK, 0, 1, False, 1, 1, 108), "decision %s" % (d[:8],))
     valid = [c for c in d.notes["candidates"] if c.valid]
@@ -405,12 +483,12 @@ def test_sah_hand_example():
     # Ten small references in bin 0, ten in bin 7, four across the node.
     #   object plane 1: L 128 x 8 x 8 gives lg 56, 24, 24, P = 80, 48, 80,
     #      la(80, 48) = 81, la(81, 80) = 89;  R 1024 x 8 x 8 gives lg 80, 24, 24,
-    #      la(104, 48) = 105, la(105, 104) = 113;  C = la(89 + lg(10), 113 + lg(14))
-    #      = la(116, 143) = 143 + ADD8[27] = 144
+    #      la(104, 48) = 104, la(104, 104) = 112;  C = la(89 + lg(10), 112 + lg(14))
+    #      = la(116, 142) = 142 + ADD8[26] = 143
     #   spatial plane 1: L 129 x 8 x 8 is 89 again, R 896 x 8 x 8 gives lg 72+6 = 78,
-    #      la(102, 48) = 103, la(103, 102) = 111;  C = la(89 + 30, 111 + 30) = 141 + ADD8[22] = 143
-    #   V = A(L) = 89, A_P = 113: 89 + 128 = 217 > lg(655) + 113 = 188, duplicates 4
-    #   split la(64 + 113, 64 + 143) = 207 + ADD8[30] = 208, leaf 64 + lg(24) + 113 = 214
+    #      la(102, 48) = 102, la(102, 102) = 110;  C = la(89 + 30, 110 + 30) = 140 + ADD8[21] = 142
+    #   V = A(L) = 89, A_P = 112: 89 + 128 = 217 > lg(655) + 112 = 187, duplicates 4
+    #   split la(64 + 112, 64 + 142) = 206 + ADD8[30] = 207, leaf 64 + lg(24) + 112 = 213
     small0 = ((0, 0, 0), (127, 7, 7))
     small7 = ((896, 0, 0), (1023, 7, 7))
     full = ((0, 0, 0), (1023, 7, 7))
@@ -423,14 +501,14 @@ def test_sah_hand_example():
     x_bins[7].update(object_box=small7, object_count=10, entry_count=10, exit_count=14)
     bins = hand_bins(x_bins, make_bin(full, 24, full, 24, 24))
     d = m.sah_decide(bins, m.Config(256, 256, 655, 0), 4)
-    expect(d.notes["best_object"].cost == 144, "object cost %s" % d.notes["best_object"].cost)
-    expect(d.notes["V"] == 89 and d.notes["A_P"] == 113, "overlap terms")
-    expect(d.notes["split_cost"] == 208 and d.notes["leaf_cost"] == 214,
+    expect(d.notes["best_object"].cost == 143, "object cost %s" % d.notes["best_object"].cost)
+    expect(d.notes["V"] == 89 and d.notes["A_P"] == 112, "overlap terms")
+    expect(d.notes["split_cost"] == 207 and d.notes["leaf_cost"] == 213,
            "split %s leaf %s" % (d.notes["split_cost"], d.notes["leaf_cost"]))
     expect((d.status, d.axis, d.plane, d.spatial, d.left_count, d.right_count, d.cost)
-           == (m.ST_OK, 0, 1, True, 14, 14, 143), "spatial decision %s" % (d[:8],))
+           == (m.ST_OK, 0, 1, True, 14, 14, 142), "spatial decision %s" % (d[:8],))
     d = m.sah_decide(bins, m.Config(256, 256, 655, 0), 3)
-    expect(not d.spatial and d.cost == 144, "budget of 3 must give the object split")
+    expect(not d.spatial and d.cost == 143, "budget of 3 must give the object split")
     d = m.sah_decide(bins, m.Config(256, 256, 65535, 0), 100)
     expect(not d.spatial and (d.left_count, d.right_count) == (10, 14),
            "threshold 65535 must give the object split")
@@ -509,6 +587,8 @@ TESTS = [
     ("review case 5", test_review_case5),
     ("random properties", test_random_properties),
     ("SAH tables", test_sah_tables),
+    ("axis scale", test_axis_scale),
+    ("unequal cells", test_unequal_cells),
     ("SAH hand example", test_sah_hand_example),
     ("command stream", test_command_stream),
 ]

@@ -6,15 +6,17 @@ module sah_area #(
   input  logic             clk,
   input  logic [2:0][10:0] extent,
   input  logic             empty,
+  input  logic [2:0][5:0]  axis_scale,
   input  logic [6:0]       offset,
   input  logic             offset_none,
-  output logic [8:0]       area,
+  output logic [9:0]       area,
   output logic             none
 );
 
-  // Take the logs of the extents
+  // Take the logs of the extents and scale each by its axis's cell size. The scale is in
+  // whole bits, so it only adds to the integer part of the log.
   logic [2:0][6:0] extent_log;
-  logic [2:0][6:0] extent_log_q;
+  logic [2:0][8:0] extent_log_q;
   logic            none1;
   logic [6:0]      offset1;
 
@@ -27,7 +29,9 @@ module sah_area #(
   end
 
   always_ff @(posedge clk) begin
-    extent_log_q <= extent_log;
+    for (int i = 0; i < 3; i++) begin
+      extent_log_q[i] <= {6'(extent_log[i][6:3]) + axis_scale[i], extent_log[i][2:0]};
+    end
     none1 <= empty || (OFFSET && offset_none);
   end
 
@@ -42,36 +46,36 @@ module sah_area #(
 
   // Sum the first two products with the offset. Both share the y extent, so their log sum
   // is ly plus the log sum of lx and lz.
-  logic [8:0] first_sum;
-  logic [8:0] first_sum_q;
-  logic [8:0] third_q;
+  logic [9:0] first_sum;
+  logic [9:0] first_sum_q;
+  logic [9:0] third_q;
   logic       none2;
 
-  sah_log_add #(.WIDTH(9)) u_first (
-    .a        ({2'b00, extent_log_q[0]}),
+  sah_log_add #(.WIDTH(10)) u_first (
+    .a        ({1'b0, extent_log_q[0]}),
     .a_none   (1'b0),
-    .b        ({2'b00, extent_log_q[2]}),
+    .b        ({1'b0, extent_log_q[2]}),
     .b_none   (1'b0),
-    .offset   (9'(extent_log_q[1]) + 9'(offset1)),
+    .offset   (10'(extent_log_q[1]) + 10'(offset1)),
     .sum      (first_sum),
     .sum_none ()
   );
 
   always_ff @(posedge clk) begin
     first_sum_q <= first_sum;
-    third_q <= 9'(extent_log_q[2]) + 9'(extent_log_q[0]) + 9'(offset1);
+    third_q <= 10'(extent_log_q[2]) + 10'(extent_log_q[0]) + 10'(offset1);
     none2 <= none1;
   end
 
   // Add the third product
-  logic [8:0] total;
+  logic [9:0] total;
 
-  sah_log_add #(.WIDTH(9)) u_second (
+  sah_log_add #(.WIDTH(10)) u_second (
     .a        (first_sum_q),
     .a_none   (1'b0),
     .b        (third_q),
     .b_none   (1'b0),
-    .offset   (9'd0),
+    .offset   (10'd0),
     .sum      (total),
     .sum_none ()
   );

@@ -2,24 +2,24 @@
 
 module sah_cost (
   input  logic       clk,
-  input  logic [8:0] left_term,
+  input  logic [9:0] left_term,
   input  logic       left_none,
-  input  logic [8:0] right_term,
+  input  logic [9:0] right_term,
   input  logic       right_none,
   input  logic       valid,
-  output logic [8:0] cost,
+  output logic [9:0] cost,
   output logic       cost_valid
 );
 
-  logic [8:0] sum;
+  logic [9:0] sum;
   logic       sum_none;
 
-  sah_log_add #(.WIDTH(9)) u_sum (
+  sah_log_add #(.WIDTH(10)) u_sum (
     .a        (left_term),
     .a_none   (left_none),
     .b        (right_term),
     .b_none   (right_none),
-    .offset   (9'd0),
+    .offset   (10'd0),
     .sum      (sum),
     .sum_none (sum_none)
   );

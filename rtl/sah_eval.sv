@@ -11,6 +11,7 @@ module sah_eval
   output logic [1:0]  bin_read_axis,
   input  bin_axis_t   bin_axis,
 
+  input  grid_t       grid,
   input  cfg_t        cfg,
   input  logic [23:0] budget,
 
@@ -25,7 +26,7 @@ module sah_eval
 
   typedef struct packed {
     logic        valid;
-    logic [8:0]  cost;
+    logic [9:0]  cost;
     logic [1:0]  axis;
     logic [2:0]  plane;
     logic        overlap;
@@ -66,6 +67,62 @@ module sah_eval
       4'd8: bin_read_axis = 2'd2;
       default: bin_read_axis = 2'd0;
     endcase
+  end
+
+  // Scale the axes by their cell sizes
+  //
+  // An axis's scale is its grid exponent above the node's least, with each step between
+  // the exponents in order capped at 16 bits. The grid holds still from grid_done to the
+  // decision, so the scale is formed in two steps from bin_done, before the first area.
+  logic [2:0][2:0][4:0] step_up;
+  logic [2:0][2:0][4:0] step_up_q;
+  logic [2:0]           highest;
+  logic [2:0]           highest_q;
+  logic [2:0][5:0]      axis_scale;
+
+  // Cap each exponent's step above each other axis's, 0 when below
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        logic signed [10:0] above;
+        above = 11'($signed(grid[a].exponent)) - 11'($signed(grid[b].exponent));
+        if (above < 11'sd0) begin
+          step_up[a][b] = 5'd0;
+        end else if (above > 11'sd16) begin
+          step_up[a][b] = 5'd16;
+        end else begin
+          step_up[a][b] = 5'(above);
+        end
+      end
+    end
+    for (int a = 0; a < 3; a++) begin
+      highest[a] = (step_up[(a + 1) % 3][a] == 5'd0) && (step_up[(a + 2) % 3][a] == 5'd0);
+    end
+  end
+
+  always_ff @(posedge eval_clk) begin
+    if (bin_done) begin
+      step_up_q <= step_up;
+      highest_q <= highest;
+    end
+  end
+
+  // Add the lower step to the highest axis, and take the larger step for the others
+  always_ff @(posedge eval_clk) begin
+    if (step == 4'd1) begin
+      for (int a = 0; a < 3; a++) begin
+        int b;
+        int c;
+        b = (a + 1) % 3;
+        c = (a + 2) % 3;
+        if (highest_q[a]) begin
+          axis_scale[a] <= 6'((step_up_q[a][b] < step_up_q[a][c]) ? step_up_q[a][b] : step_up_q[a][c])
+                         + 6'(step_up_q[b][c] | step_up_q[c][b]);
+        end else begin
+          axis_scale[a] <= 6'((step_up_q[a][b] > step_up_q[a][c]) ? step_up_q[a][b] : step_up_q[a][c]);
+        end
+      end
+    end
   end
 
   // Sweep both fields of the axis
@@ -223,11 +280,11 @@ module sah_eval
 
   // Measure the boxes, three cycles, with the count log added to each candidate term
 
-  logic [1:0][1:0][7:1][8:0] term;
+  logic [1:0][1:0][7:1][9:0] term;
   logic [1:0][1:0][7:1]      term_none;
-  logic [8:0]                node_area;
+  logic [9:0]                node_area;
   logic                      node_none;
-  logic [7:1][8:0]           overlap_area;
+  logic [7:1][9:0]           overlap_area;
   logic [7:1]                overlap_none;
 
   for (genvar t = 0; t < 2; t++) begin : g_type
@@ -237,6 +294,7 @@ module sah_eval
           .clk         (eval_clk),
           .extent      (extent_q[t][s][k]),
           .empty       (empty_q[t][s][k]),
+          .axis_scale  (axis_scale),
           .offset      (count_log_q[t][s][k]),
           .offset_none (count_none_q[t][s][k]),
           .area        (term[t][s][k]),
@@ -250,6 +308,7 @@ module sah_eval
     .clk         (eval_clk),
     .extent      (node_extent_q),
     .empty       (node_empty_q),
+    .axis_scale  (axis_scale),
     .offset      (7'd0),
     .offset_none (1'b0),
     .area        (node_area),
@@ -261,6 +320,7 @@ module sah_eval
       .clk         (eval_clk),
       .extent      (overlap_extent_q[k]),
       .empty       (overlap_empty_q[k]),
+      .axis_scale  (axis_scale),
       .offset      (7'd0),
       .offset_none (1'b0),
       .area        (overlap_area[k]),
@@ -286,7 +346,7 @@ module sah_eval
   // The area of the node box of axis x is out at step 6 and is kept. The overlap and leaf
   // constants are formed from it at step 7.
 
-  logic [8:0] node_area_q;
+  logic [9:0] node_area_q;
   logic       node_none_q;
   logic [6:0] threshold_log;
   logic       threshold_none;
@@ -346,22 +406,22 @@ module sah_eval
   end
 
   // The leaf test works on the traversal term less the intersection log, and on the
-  // leaf cost less the intersection log, both offset by 512 to stay positive.
+  // leaf cost less the intersection log, both offset by 1024 to stay positive.
   logic [10:0] split_base;
   logic        split_base_none;
   logic [10:0] leaf_base;
 
   always_ff @(posedge eval_clk) begin
     if (step == 4'd7) begin
-      split_base <= 11'd512 + 11'(trav_log_q) + 11'(node_area_q) - 11'(isect_log_q);
+      split_base <= 11'd1024 + 11'(trav_log_q) + 11'(node_area_q) - 11'(isect_log_q);
       split_base_none <= trav_none_q || node_none_q;
-      leaf_base <= 11'd512 + 11'(node_count_log) + 11'(node_area_q);
+      leaf_base <= 11'd1024 + 11'(node_count_log) + 11'(node_area_q);
     end
   end
 
   // Cost the candidates and test the overlaps, at step 6 + a
 
-  logic [1:0][7:1][8:0] cost;
+  logic [1:0][7:1][9:0] cost;
   logic [1:0][7:1]      cost_valid;
 
   for (genvar t = 0; t < 2; t++) begin : g_cost_type
@@ -379,17 +439,17 @@ module sah_eval
     end
   end
 
-  logic [8:0] area_p;
-  logic [9:0] overlap_limit;
+  logic [9:0]  area_p;
+  logic [10:0] overlap_limit;
   logic [7:1] overlap_above;
   logic [7:1] overlap_above_q;
 
   always_comb begin
     area_p = (step == 4'd6) ? node_area : node_area_q;
-    overlap_limit = 10'(threshold_log_q) + 10'(area_p);
+    overlap_limit = 11'(threshold_log_q) + 11'(area_p);
     for (int k = 1; k < 8; k++) begin
       overlap_above[k] = !overlap_none[k]
-                      && (threshold_none_q || (10'(overlap_area[k]) + 10'd128 > overlap_limit));
+                      && (threshold_none_q || (11'(overlap_area[k]) + 11'd128 > overlap_limit));
     end
   end
 
@@ -408,11 +468,11 @@ module sah_eval
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      logic [7:0][9:0] key;
-      logic [7:0]      wins;
-      key[0] = (step == 4'd7 || !best[t].valid) ? 10'h3ff : {1'b0, best[t].cost};
+      logic [7:0][10:0] key;
+      logic [7:0]       wins;
+      key[0] = (step == 4'd7 || !best[t].valid) ? 11'h7ff : {1'b0, best[t].cost};
       for (int k = 1; k < 8; k++) begin
-        key[k] = cost_valid[t][k] ? {1'b0, cost[t][k]} : 10'h3ff;
+        key[k] = cost_valid[t][k] ? {1'b0, cost[t][k]} : 11'h7ff;
       end
       for (int i = 0; i < 8; i++) begin
         wins[i] = 1'b1;
@@ -490,7 +550,7 @@ module sah_eval
     sah_log_add #(.WIDTH(11)) u_split (
       .a        (split_base),
       .a_none   (split_base_none),
-      .b        ({2'b01, best[t].cost}),
+      .b        ({1'b1, best[t].cost}),
       .b_none   (1'b0),
       .offset   (11'd0),
       .sum      (split_cost[t]),

@@ -12,16 +12,18 @@ module sah_log_add #(
   output logic             sum_none
 );
 
-  // round(8 log2(1 + 2^(-d/8))) for d = 0 to 31
-  localparam logic [3:0] ADD8 [32] = '{
+  // round(8 log2(1 + 2^(-d/8))) for d = 0 to 36, and 0 beyond
+  localparam logic [3:0] ADD8 [64] = '{
     4'd8, 4'd8, 4'd7, 4'd7, 4'd6, 4'd6, 4'd5, 4'd5, 4'd5, 4'd4, 4'd4, 4'd4, 4'd3, 4'd3, 4'd3, 4'd3,
-    4'd3, 4'd2, 4'd2, 4'd2, 4'd2, 4'd2, 4'd2, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1
+    4'd3, 4'd2, 4'd2, 4'd2, 4'd2, 4'd2, 4'd2, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1,
+    4'd1, 4'd1, 4'd1, 4'd1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0,
+    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0
   };
 
   logic [WIDTH:0]   difference;
   logic             negative;
   logic             saturated;
-  logic [4:0]       low;
+  logic [5:0]       low;
   logic [3:0]       step;
   logic [WIDTH-1:0] a_shifted;
   logic [WIDTH-1:0] b_shifted;
@@ -31,18 +33,15 @@ module sah_log_add #(
   always_comb begin
     difference = {1'b0, a} - {1'b0, b};
     negative = difference[WIDTH];
-    low = difference[4:0];
+    low = difference[5:0];
     if (negative) begin
-      saturated = !(&difference[WIDTH-1:5]) || (low == 5'd0);
-      step = ADD8[5'(6'd32 - {1'b0, low})];
+      saturated = !(&difference[WIDTH-1:6]) || (low == 6'd0);
+      step = ADD8[6'(7'd64 - {1'b0, low})];
     end else begin
-      saturated = |difference[WIDTH-1:5];
+      saturated = |difference[WIDTH-1:6];
       step = ADD8[low];
     end
-    if (saturated) begin
-      step = ADD8[31];
-    end
-    if (a_none || b_none) begin
+    if (saturated || a_none || b_none) begin
       step = 4'd0;
     end
   end

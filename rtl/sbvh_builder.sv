@@ -479,6 +479,7 @@ module sbvh_builder
     .bin_done       (bin_done),
     .bin_read_axis  (bin_read_axis),
     .bin_axis       (bin_axis),
+    .grid           (grid),
     .cfg            (active_cfg),
     .budget         (budget),
     .decision_valid (decision_valid),

@@ -3,19 +3,19 @@
 module unsplit_test (
   input  logic       clk,
   input  logic       init,
-  input  logic [8:0] base_cost,
-  input  logic [8:0] area_left,
+  input  logic [9:0] base_cost,
+  input  logic [9:0] area_left,
   input  logic       area_left_none,
-  input  logic [8:0] area_right,
+  input  logic [9:0] area_right,
   input  logic       area_right_none,
   output logic       whole_left,
   output logic       whole_right
 );
 
   // Keep the terms of the start-up item, which come with one reference fewer on each side
-  logic [8:0] moved_right_term;
+  logic [9:0] moved_right_term;
   logic       moved_right_none;
-  logic [8:0] moved_left_term;
+  logic [9:0] moved_left_term;
   logic       moved_left_none;
 
   always_ff @(posedge clk) begin
@@ -28,34 +28,34 @@ module unsplit_test (
   end
 
   // Cost the reference whole on the left (C1) and whole on the right (C2)
-  logic [8:0] cost_left;
+  logic [9:0] cost_left;
   logic       cost_left_none;
-  logic [8:0] cost_right;
+  logic [9:0] cost_right;
   logic       cost_right_none;
 
-  sah_log_add #(.WIDTH(9)) u_left (
+  sah_log_add #(.WIDTH(10)) u_left (
     .a        (area_left),
     .a_none   (area_left_none),
     .b        (moved_left_term),
     .b_none   (moved_left_none),
-    .offset   (9'd0),
+    .offset   (10'd0),
     .sum      (cost_left),
     .sum_none (cost_left_none)
   );
 
-  sah_log_add #(.WIDTH(9)) u_right (
+  sah_log_add #(.WIDTH(10)) u_right (
     .a        (moved_right_term),
     .a_none   (moved_right_none),
     .b        (area_right),
     .b_none   (area_right_none),
-    .offset   (9'd0),
+    .offset   (10'd0),
     .sum      (cost_right),
     .sum_none (cost_right_none)
   );
 
-  logic [8:0] cost_left_q;
+  logic [9:0] cost_left_q;
   logic       cost_left_none_q;
-  logic [8:0] cost_right_q;
+  logic [9:0] cost_right_q;
   logic       cost_right_none_q;
 
   always_ff @(posedge clk) begin
