@@ -5,7 +5,8 @@ module fetch
 #(
   parameter int INDEX_DEPTH = 48,
   parameter int PENDING_DEPTH = 64,
-  parameter int MAX_BURSTS = 32
+  parameter int MAX_BURSTS = 32,
+  parameter int FLAG_DEPTH = 8
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -22,6 +23,8 @@ module fetch
   // slot credits
   output logic [23:0]   avail_count,
   input  logic [23:0]   used_count,
+  output logic          gathered,
+  input  logic          gathered_take,
 
   // read bursts
   output logic          ar_valid,
@@ -146,6 +149,9 @@ module fetch
   logic [PENDING_BITS-1:0]  pending_count;
   logic [PENDING_BITS-1:0]  triangles_ready;
   logic                     avail_step;
+  logic                     flag_empty;
+  logic                     flag_full;
+  logic [$clog2(FLAG_DEPTH + 1)-1:0] flag_count;
   logic                     quiet;
   logic                     finished;
 
@@ -466,7 +472,7 @@ module fetch
   // count references that are complete
   // Triangles arrive in reference order, so a count of those not yet
   // passed on is enough to release the next reference that needs one.
-  assign avail_step = !pending_empty && (!pending_head || (triangles_ready != '0));
+  assign avail_step = !pending_empty && (!pending_head || (triangles_ready != '0)) && !(pass && flag_full);
 
   always_ff @(posedge clk) begin
     if (rst || fetch_start) begin
@@ -479,6 +485,24 @@ module fetch
       avail_count <= avail_count + 24'(avail_step);
     end
   end
+
+  // pass on the gather flag of every reference of the second pass
+  // Setup takes the flags in reference order as its reference reads are
+  // granted, and learns from them which references have a triangle.
+  fifo #(
+    .WIDTH (1),
+    .DEPTH (FLAG_DEPTH)
+  ) u_flag (
+    .clk       (clk),
+    .rst       (pass_clear),
+    .push      (avail_step && pass),
+    .push_data (pending_head),
+    .pop       (gathered_take),
+    .head      (gathered),
+    .empty     (flag_empty),
+    .full      (flag_full),
+    .count     (flag_count)
+  );
 
   // finish the pass
   // After an error no new read starts, and the pass ends once every
@@ -529,12 +553,15 @@ module fetch
       if (r_valid) begin
         assert (!tag_empty);
       end
+      if (gathered_take) begin
+        assert (!flag_empty);
+      end
     end
   end
 
   // The queue counts and unused descriptor fields are not needed here.
   logic unused_inputs;
-  assign unused_inputs = ^{tag_full, index_count, pending_count, gather_sum[1:0], grid_min[12:0], grid_max[12:0], desc.tag, desc.right_addr, desc.left_addr,
+  assign unused_inputs = ^{tag_full, index_count, pending_count, flag_count, gather_sum[1:0], grid_min[12:0], grid_max[12:0], desc.tag, desc.right_addr, desc.left_addr,
                            desc.node_max, desc.node_min, decision.status, decision.leaf,
                            decision.left_count, decision.right_count, decision.cost,
                            decision.left_box, decision.right_box, r_resp[0]};

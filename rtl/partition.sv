@@ -14,7 +14,6 @@ module partition
   input  logic [23:0]          ref_count,
   input  logic [39:0]          left_addr,
   input  logic [39:0]          right_addr,
-  input  logic                 large_node,
   output logic                 part_done,
   output logic [23:0]          left_count,
   output logic [23:0]          right_count,
@@ -31,11 +30,11 @@ module partition
   input  logic                 ref_rd_data_valid,
   input  logic [255:0]         ref_rd_data,
 
-  output logic                 vtx_rd_req,
-  output logic [8:0]           vtx_rd_slot,
-  input  logic                 vtx_rd_gnt,
-  input  logic                 vtx_rd_data_valid,
-  input  logic [287:0]         vtx_rd_data,
+  output logic                 rec_rd_req,
+  output logic [8:0]           rec_rd_slot,
+  input  logic                 rec_rd_gnt,
+  input  logic                 rec_rd_data_valid,
+  input  logic [195:0]         rec_rd_data,
 
   output logic                 stg_wr_en,
   output logic                 stg_wr_buf,
@@ -79,6 +78,24 @@ module partition
     wcell_t [2:0] lo;
   } wbox_t;
 
+  // reference record as setup writes it into the vertex buffer
+  typedef struct packed {
+    logic [2:0][2:0]   exit_bin;
+    logic [2:0][2:0]   entry_bin;
+    logic [2:0][2:0]   centroid_bin;
+    cbox_t             ref_box;
+    logic              wide;
+    vcell_t [2:0][2:0] vertex;
+  } ref_rec_t;
+
+  // record queue entry, classified on arrival
+  typedef struct packed {
+    logic [1:0]        class_code;
+    cbox_t             ref_box;
+    logic              wide;
+    vcell_t [2:0][2:0] vertex;
+  } item_t;
+
   function automatic logic [31:0] order_key(input fp32_t value);
     return value[31] ? ~value : {1'b1, value[30:0]};
   endfunction
@@ -96,16 +113,6 @@ module partition
       end
     end
     return {shift, 8'(count >> shift)};
-  endfunction
-
-  function automatic logic [15:0] clamp_units(input logic [17:0] reduced);
-    if (reduced[17]) begin
-      return 16'd0;
-    end else if (reduced[16]) begin
-      return 16'hffff;
-    end else begin
-      return reduced[15:0];
-    end
   endfunction
 
   logic unit_clk;
@@ -151,7 +158,6 @@ module partition
   logic [15:0] count_right;
   grid_t       node_grid;
   logic [23:0] node_refs;
-  logic        node_large;
   logic [39:0] next_left_addr;
   logic [39:0] next_right_addr;
 
@@ -166,7 +172,6 @@ module partition
       count_right <= decision.right_count;
       node_grid <= grid;
       node_refs <= ref_count;
-      node_large <= large_node;
     end
   end
 
@@ -211,285 +216,228 @@ module partition
     end
   end
 
-  // buffer reads
-  logic [23:0]      ref_next;
-  logic [23:0]      vtx_next;
-  logic [23:0]      ref_next_plus;
-  logic [23:0]      vtx_next_plus;
-  logic [23:0]      ref_remaining;
-  logic [23:0]      vtx_remaining;
-  logic [2:0]       ref_outstanding;
-  logic [2:0]       vtx_outstanding;
-  logic [23:0]      popped;
-  logic [1:0]       ref_arrive;
-  logic [1:0]       vtx_arrive;
-  logic [DEPTH-1:0] ref_have;
-  logic [DEPTH-1:0] vtx_have;
-  logic [255:0]     ref_entry [DEPTH];
-  logic [287:0]     vtx_entry [DEPTH];
-  logic [1:0]       head;
-  logic             pop;
-  logic             ref_taken;
-  logic             vtx_taken;
-  logic [2:0]       ref_outstanding_after;
-  logic [2:0]       vtx_outstanding_after;
-  logic             ref_more;
-  logic             vtx_more;
-  logic             ref_available;
-  logic             vtx_available;
-  logic             reading;
-
-  assign head = popped[1:0];
+  logic reading;
   assign reading = (pass_state == PASS_RUN);
-  assign pop = reading && up_advance && ref_have[head] && vtx_have[head];
-  assign used_count = popped;
+
+  // record reads
+  // Records are read ahead of the pipeline, and only once setup has
+  // written them.
+  logic [23:0]      rec_next;
+  logic [23:0]      rec_next_plus;
+  logic [23:0]      rec_remaining;
+  logic [2:0]       rec_outstanding;
+  logic [2:0]       rec_outstanding_after;
+  logic [1:0]       rec_arrive;
+  logic [DEPTH-1:0] rec_have;
+  logic [23:0]      popped;
+  logic [1:0]       rec_head;
+  logic             rec_taken;
+  logic             rec_more;
+  logic             rec_available;
+  logic             pop;
+  ref_rec_t         arriving;
+  item_t            arriving_item;
+  item_t            rec_entry [DEPTH];
+  item_t            head_item;
+
+  assign rec_head = popped[1:0];
+  assign pop = reading && up_advance && rec_have[rec_head];
+  assign rec_taken = rec_rd_req && rec_rd_gnt;
+  assign rec_outstanding_after = rec_outstanding + 3'(rec_taken) - 3'(pop);
+  assign rec_more = rec_taken ? (rec_remaining > 24'd1) : (rec_remaining != 24'd0);
+  assign rec_available = rec_taken ? (rec_next_plus < avail_count) : (rec_next < avail_count);
+
+  always_ff @(posedge unit_clk) begin
+    if (pass_clear) begin
+      rec_rd_req <= 1'b0;
+    end else begin
+      rec_rd_req <= reading && rec_more && rec_available && (rec_outstanding_after < 3'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (part_start) begin
+      rec_next <= 24'd0;
+      rec_next_plus <= 24'd1;
+      rec_remaining <= ref_count;
+      rec_rd_slot <= 9'd0;
+    end else if (rec_taken) begin
+      rec_next <= rec_next_plus;
+      rec_next_plus <= rec_next_plus + 24'd1;
+      rec_remaining <= rec_remaining - 24'd1;
+      rec_rd_slot <= rec_next_plus[8:0];
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (pass_clear || part_start) begin
+      rec_outstanding <= 3'd0;
+      popped <= 24'd0;
+      rec_arrive <= 2'd0;
+      rec_have <= '0;
+    end else begin
+      rec_outstanding <= rec_outstanding_after;
+      if (pop) begin
+        popped <= popped + 24'd1;
+      end
+      if (rec_rd_data_valid) begin
+        rec_arrive <= rec_arrive + 2'd1;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (rec_rd_data_valid && rec_arrive == 2'(i)) begin
+          rec_have[i] <= 1'b1;
+        end else if (pop && rec_head == 2'(i)) begin
+          rec_have[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // classify an arriving record on the split axis
+  assign arriving = rec_rd_data;
+
+  always_comb begin
+    logic [2:0] entry_bin;
+    logic [2:0] exit_bin;
+    logic [2:0] centroid_bin;
+    entry_bin = arriving.entry_bin[split_axis];
+    exit_bin = arriving.exit_bin[split_axis];
+    centroid_bin = arriving.centroid_bin[split_axis];
+    if (!spatial) begin
+      arriving_item.class_code = (centroid_bin < split_plane) ? CLASS_LEFT : CLASS_RIGHT;
+    end else if (exit_bin < split_plane) begin
+      arriving_item.class_code = CLASS_LEFT;
+    end else if (entry_bin >= split_plane) begin
+      arriving_item.class_code = CLASS_RIGHT;
+    end else begin
+      arriving_item.class_code = CLASS_STRADDLE;
+    end
+    arriving_item.ref_box = arriving.ref_box;
+    arriving_item.wide = arriving.wide;
+    arriving_item.vertex = arriving.vertex;
+  end
+
+  // Each queue entry has its own clock gate in place of a load multiplexer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_rec_entry
+    logic  entry_clk;
+    item_t entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((rec_rd_data_valid & (rec_arrive == 2'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= arriving_item;
+    end
+
+    assign rec_entry[i] = entry;
+  end
+
+  assign head_item = rec_entry[rec_head];
+
+  // reference reads
+  // A reference is read only for an item that is already in the pipeline,
+  // and waits in the reference queue for the intersection stage. Its slot
+  // is then finished with, because the item's record was read first.
+  logic [23:0]      ref_next;
+  logic [23:0]      ref_next_plus;
+  logic [23:0]      ref_remaining;
+  logic [2:0]       ref_outstanding;
+  logic [2:0]       ref_outstanding_after;
+  logic [1:0]       ref_arrive;
+  logic [1:0]       ref_head;
+  logic [DEPTH-1:0] ref_have;
+  logic             ref_taken;
+  logic             ref_more;
+  logic             ref_available;
+  logic             ref_pop;
+  logic [255:0]     ref_entry [DEPTH];
+  logic [255:0]     head_ref;
 
   assign ref_taken = ref_rd_req && ref_rd_gnt;
-  assign vtx_taken = vtx_rd_req && vtx_rd_gnt;
-  assign ref_outstanding_after = ref_outstanding + 3'(ref_taken) - 3'(pop);
-  assign vtx_outstanding_after = vtx_outstanding + 3'(vtx_taken) - 3'(pop);
+  assign ref_outstanding_after = ref_outstanding + 3'(ref_taken) - 3'(ref_pop);
   assign ref_more = ref_taken ? (ref_remaining > 24'd1) : (ref_remaining != 24'd0);
-  assign vtx_more = vtx_taken ? (vtx_remaining > 24'd1) : (vtx_remaining != 24'd0);
-  assign ref_available = !node_large || (ref_taken ? (ref_next_plus < avail_count) : (ref_next < avail_count));
-  assign vtx_available = !node_large || (vtx_taken ? (vtx_next_plus < avail_count) : (vtx_next < avail_count));
+  assign ref_available = ref_taken ? (ref_next_plus < popped) : (ref_next < popped);
+  assign used_count = ref_next;
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear) begin
       ref_rd_req <= 1'b0;
-      vtx_rd_req <= 1'b0;
     end else begin
       ref_rd_req <= reading && ref_more && ref_available && (ref_outstanding_after < 3'(DEPTH));
-      vtx_rd_req <= reading && vtx_more && vtx_available && (vtx_outstanding_after < 3'(DEPTH));
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (part_start) begin
       ref_next <= 24'd0;
-      vtx_next <= 24'd0;
       ref_next_plus <= 24'd1;
-      vtx_next_plus <= 24'd1;
       ref_remaining <= ref_count;
-      vtx_remaining <= ref_count;
       ref_rd_slot <= 9'd0;
-      vtx_rd_slot <= 9'd0;
-    end else begin
-      if (ref_taken) begin
-        ref_next <= ref_next_plus;
-        ref_next_plus <= ref_next_plus + 24'd1;
-        ref_remaining <= ref_remaining - 24'd1;
-        ref_rd_slot <= ref_next_plus[8:0];
-      end
-      if (vtx_taken) begin
-        vtx_next <= vtx_next_plus;
-        vtx_next_plus <= vtx_next_plus + 24'd1;
-        vtx_remaining <= vtx_remaining - 24'd1;
-        vtx_rd_slot <= vtx_next_plus[8:0];
-      end
+    end else if (ref_taken) begin
+      ref_next <= ref_next_plus;
+      ref_next_plus <= ref_next_plus + 24'd1;
+      ref_remaining <= ref_remaining - 24'd1;
+      ref_rd_slot <= ref_next_plus[8:0];
     end
   end
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear || part_start) begin
       ref_outstanding <= 3'd0;
-      vtx_outstanding <= 3'd0;
-      popped <= 24'd0;
       ref_arrive <= 2'd0;
-      vtx_arrive <= 2'd0;
+      ref_head <= 2'd0;
       ref_have <= '0;
-      vtx_have <= '0;
     end else begin
       ref_outstanding <= ref_outstanding_after;
-      vtx_outstanding <= vtx_outstanding_after;
-      if (pop) begin
-        popped <= popped + 24'd1;
-      end
       if (ref_rd_data_valid) begin
         ref_arrive <= ref_arrive + 2'd1;
       end
-      if (vtx_rd_data_valid) begin
-        vtx_arrive <= vtx_arrive + 2'd1;
+      if (ref_pop) begin
+        ref_head <= ref_head + 2'd1;
       end
       for (int i = 0; i < DEPTH; i++) begin
         if (ref_rd_data_valid && ref_arrive == 2'(i)) begin
           ref_have[i] <= 1'b1;
-        end else if (pop && head == 2'(i)) begin
+        end else if (ref_pop && ref_head == 2'(i)) begin
           ref_have[i] <= 1'b0;
         end
-        if (vtx_rd_data_valid && vtx_arrive == 2'(i)) begin
-          vtx_have[i] <= 1'b1;
-        end else if (pop && head == 2'(i)) begin
-          vtx_have[i] <= 1'b0;
-        end
       end
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (ref_rd_data_valid && ref_arrive == 2'(i)) begin
-        ref_entry[i] <= ref_rd_data;
-      end
-      if (vtx_rd_data_valid && vtx_arrive == 2'(i)) begin
-        vtx_entry[i] <= vtx_rd_data;
-      end
-    end
-  end
+  for (genvar i = 0; i < DEPTH; i++) begin : g_ref_entry
+    logic         entry_clk;
+    logic [255:0] entry;
 
-  // stage 0: reference and triangle at the converters
-  logic                    valid0;
-  logic                    last0;
-  logic [255:0]            ref0;
-  fp32_t [2:0][2:0]        vertex0;
-
-  always_ff @(posedge up_clk) begin
-    if (pass_clear) begin
-      valid0 <= 1'b0;
-    end else begin
-      valid0 <= pop;
-    end
-  end
-
-  always_ff @(posedge up_clk) begin
-    ref0 <= ref_entry[head];
-    vertex0 <= vtx_entry[head];
-    last0 <= (popped == node_refs - 24'd1);
-  end
-
-  logic signed [41:0] low_q [3];
-  logic signed [41:0] high_q [3];
-  logic signed [41:0] vertex_q [3][3];
-
-  for (genvar a = 0; a < 3; a++) begin : g_ref_axis
-    fp_to_grid u_low (
-      .value    (ref0[64 + 32 * a +: 32]),
-      .grid     (node_grid[a]),
-      .round_up (1'b0),
-      .q        (low_q[a])
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((ref_rd_data_valid & (ref_arrive == 2'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
     );
-    fp_to_grid u_high (
-      .value    (ref0[160 + 32 * a +: 32]),
-      .grid     (node_grid[a]),
-      .round_up (1'b1),
-      .q        (high_q[a])
-    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= ref_rd_data;
+    end
+
+    assign ref_entry[i] = entry;
   end
 
-  for (genvar v = 0; v < 3; v++) begin : g_vertex
-    for (genvar a = 0; a < 3; a++) begin : g_axis
-      fp_to_grid u_vertex (
-        .value    (vertex0[v][a]),
-        .grid     (node_grid[a]),
-        .round_up (1'b0),
-        .q        (vertex_q[v][a])
-      );
-    end
-  end
+  assign head_ref = ref_entry[ref_head];
 
-  // stage 1: converted values, reduced to the bits that follow
-  logic             valid1;
-  logic             last1;
-  logic             init_a1;
-  logic             init_b1;
-  logic [255:0]     ref1;
-  logic [17:0]      low1 [3];
-  logic [17:0]      high1 [3];
-  logic [13:0]      vertex1 [3][3];
-
-  always_ff @(posedge up_clk) begin
-    if (pass_clear) begin
-      valid1 <= 1'b0;
-      init_a1 <= 1'b0;
-      init_b1 <= 1'b0;
-    end else begin
-      valid1 <= valid0;
-      init_a1 <= (pass_state == PASS_INIT_A);
-      init_b1 <= (pass_state == PASS_INIT_B);
-    end
-  end
-
-  always_ff @(posedge up_clk) begin
-    ref1 <= ref0;
-    last1 <= last0;
-    for (int a = 0; a < 3; a++) begin
-      low1[a] <= {low_q[a][41], !low_q[a][41] && (|low_q[a][40:16]), low_q[a][15:0]};
-      high1[a] <= {high_q[a][41], !high_q[a][41] && (|high_q[a][40:16]), high_q[a][15:0]};
-    end
-    for (int v = 0; v < 3; v++) begin
-      for (int a = 0; a < 3; a++) begin
-        vertex1[v][a] <= {vertex_q[v][a][41] && !(&vertex_q[v][a][40:17]),
-                          !vertex_q[v][a][41] && (|vertex_q[v][a][40:17]),
-                          vertex_q[v][a][17:6]};
-      end
-    end
-  end
-
-  // clamp, bins, class and the boxes with the reference
-  logic [15:0]       ref_low [3];
-  logic [15:0]       ref_high [3];
-  cbox_t             ref_box;
-  logic [15:0]       axis_low;
-  logic [15:0]       axis_high;
-  logic [16:0]       axis_sum;
-  logic [2:0]        entry_bin;
-  logic [2:0]        exit_bin;
-  logic [2:0]        centroid_bin;
-  logic [1:0]        class1;
-  vcell_t [2:0][2:0] vertex_cell;
-  logic              wide1;
-  cbox_t             union_box;
-  cbox_t             union_left;
-  cbox_t             union_right;
-
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      ref_low[a] = clamp_units(low1[a]);
-      ref_high[a] = clamp_units(high1[a]);
-      if (ref_high[a] < ref_low[a]) begin
-        ref_high[a] = ref_low[a];
-      end
-      ref_box.lo[a] = ref_low[a][15:6];
-      ref_box.hi[a] = ref_high[a][15:6];
-    end
-  end
-
-  assign axis_low = ref_low[split_axis];
-  assign axis_high = ref_high[split_axis];
-  assign axis_sum = 17'(axis_low) + 17'(axis_high);
-  assign entry_bin = axis_low[15:13];
-  assign exit_bin = axis_high[15:13];
-  assign centroid_bin = axis_sum[16:14];
-
-  always_comb begin
-    if (!spatial) begin
-      class1 = (centroid_bin < split_plane) ? CLASS_LEFT : CLASS_RIGHT;
-    end else if (exit_bin < split_plane) begin
-      class1 = CLASS_LEFT;
-    end else if (entry_bin >= split_plane) begin
-      class1 = CLASS_RIGHT;
-    end else begin
-      class1 = CLASS_STRADDLE;
-    end
-  end
-
-  always_comb begin
-    wide1 = 1'b0;
-    for (int v = 0; v < 3; v++) begin
-      for (int a = 0; a < 3; a++) begin
-        if (vertex1[v][a][13]) begin
-          vertex_cell[v][a] = 12'h800;
-        end else if (vertex1[v][a][12]) begin
-          vertex_cell[v][a] = 12'h7ff;
-        end else begin
-          vertex_cell[v][a] = vertex1[v][a][11:0];
-        end
-        wide1 = wide1 | vertex1[v][a][13] | vertex1[v][a][12];
-      end
-    end
-  end
-
+  // boxes with the reference for the area units
   // Use the empty box for the two start-up items, so the area units give A(L) and A(R).
-  assign union_box = (init_a1 || init_b1) ? CBOX_EMPTY : ref_box;
+  logic  starting;
+  cbox_t union_box;
+  cbox_t union_left;
+  cbox_t union_right;
+
+  assign starting = (pass_state == PASS_INIT_A) || (pass_state == PASS_INIT_B);
+  assign union_box = starting ? CBOX_EMPTY : head_item.ref_box;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
@@ -500,40 +448,38 @@ module partition
     end
   end
 
-  // stage 2: boxes to the area units and the clip
-  logic              valid2;
-  logic              last2;
-  logic              init_a2;
-  logic              init_b2;
-  logic [255:0]      ref2;
-  cbox_t             ref_box2;
-  cbox_t             union_left2;
-  cbox_t             union_right2;
-  vcell_t [2:0][2:0] vertex2;
-  logic              wide2;
-  logic [1:0]        class2;
+  // stage 1: boxes to the area units and the clip
+  logic              valid1;
+  logic              last1;
+  logic              init_a1;
+  logic              init_b1;
+  cbox_t             ref_box1;
+  cbox_t             union_left1;
+  cbox_t             union_right1;
+  vcell_t [2:0][2:0] vertex1;
+  logic              wide1;
+  logic [1:0]        class1;
 
   always_ff @(posedge up_clk) begin
     if (pass_clear) begin
-      valid2 <= 1'b0;
-      init_a2 <= 1'b0;
-      init_b2 <= 1'b0;
+      valid1 <= 1'b0;
+      init_a1 <= 1'b0;
+      init_b1 <= 1'b0;
     end else begin
-      valid2 <= valid1;
-      init_a2 <= init_a1;
-      init_b2 <= init_b1;
+      valid1 <= pop;
+      init_a1 <= (pass_state == PASS_INIT_A);
+      init_b1 <= (pass_state == PASS_INIT_B);
     end
   end
 
   always_ff @(posedge up_clk) begin
-    ref2 <= ref1;
-    last2 <= last1;
-    ref_box2 <= ref_box;
-    union_left2 <= union_left;
-    union_right2 <= union_right;
-    vertex2 <= vertex_cell;
-    wide2 <= wide1;
-    class2 <= class1;
+    last1 <= (popped == node_refs - 24'd1);
+    ref_box1 <= head_item.ref_box;
+    union_left1 <= union_left;
+    union_right1 <= union_right;
+    vertex1 <= head_item.vertex;
+    wide1 <= head_item.wide;
+    class1 <= head_item.class_code;
   end
 
   logic [23:0] area_left;
@@ -542,80 +488,76 @@ module partition
 
   sah_area u_area_left (
     .clk  (up_clk),
-    .box  (union_left2),
+    .box  (union_left1),
     .area (area_left)
   );
 
   sah_area u_area_right (
     .clk  (up_clk),
-    .box  (union_right2),
+    .box  (union_right1),
     .area (area_right)
   );
 
   clip_segment u_clip (
     .clk       (up_clk),
-    .rst       (rst),
-    .in_valid  (valid2 && class2 == CLASS_STRADDLE),
+    .rst       (pass_clear),
+    .in_valid  (valid1 && class1 == CLASS_STRADDLE),
     .axis      (split_axis),
     .plane     (split_plane),
-    .vertex    (vertex2),
-    .wide      (wide2),
+    .vertex    (vertex1),
+    .wide      (wide1),
     .out_valid (),
     .segment   (segment)
   );
 
-  // stages 3 and 4: wait for the areas
+  // stages 2 and 3: wait for the areas
+  logic              valid2;
+  logic              last2;
+  logic              init_a2;
+  logic              init_b2;
+  cbox_t             ref_box2;
+  vcell_t [2:0][2:0] vertex2;
+  logic              wide2;
+  logic [1:0]        class2;
+
   logic              valid3;
   logic              last3;
   logic              init_a3;
   logic              init_b3;
-  logic [255:0]      ref3;
   cbox_t             ref_box3;
   vcell_t [2:0][2:0] vertex3;
   logic              wide3;
   logic [1:0]        class3;
 
-  logic              valid4;
-  logic              last4;
-  logic              init_a4;
-  logic              init_b4;
-  logic [255:0]      ref4;
-  cbox_t             ref_box4;
-  vcell_t [2:0][2:0] vertex4;
-  logic              wide4;
-  logic [1:0]        class4;
-
   always_ff @(posedge up_clk) begin
     if (pass_clear) begin
+      valid2 <= 1'b0;
+      init_a2 <= 1'b0;
+      init_b2 <= 1'b0;
       valid3 <= 1'b0;
       init_a3 <= 1'b0;
       init_b3 <= 1'b0;
-      valid4 <= 1'b0;
-      init_a4 <= 1'b0;
-      init_b4 <= 1'b0;
     end else begin
+      valid2 <= valid1;
+      init_a2 <= init_a1;
+      init_b2 <= init_b1;
       valid3 <= valid2;
       init_a3 <= init_a2;
       init_b3 <= init_b2;
-      valid4 <= valid3;
-      init_a4 <= init_a3;
-      init_b4 <= init_b3;
     end
   end
 
   always_ff @(posedge up_clk) begin
-    ref3 <= ref2;
+    last2 <= last1;
+    ref_box2 <= ref_box1;
+    vertex2 <= vertex1;
+    wide2 <= wide1;
+    class2 <= class1;
     last3 <= last2;
     ref_box3 <= ref_box2;
     vertex3 <= vertex2;
     wide3 <= wide2;
     class3 <= class2;
-    ref4 <= ref3;
-    last4 <= last3;
-    ref_box4 <= ref_box3;
-    vertex4 <= vertex3;
-    wide4 <= wide3;
-    class4 <= class3;
   end
 
   // unsplit costs
@@ -632,8 +574,8 @@ module partition
   logic [11:0]        form_left_used;
   logic [11:0]        form_right_used;
 
-  assign form_left_used = init_b4 ? form_left_less : form_left;
-  assign form_right_used = init_b4 ? form_right_less : form_right;
+  assign form_left_used = init_b3 ? form_left_less : form_left;
+  assign form_right_used = init_b3 ? form_right_less : form_right;
 
   unsplit_test u_unsplit (
     .clk            (up_clk),
@@ -668,75 +610,73 @@ module partition
       vertex_right.hi_plus[a] = -13'sd2048;
     end
     for (int v = 0; v < 3; v++) begin
-      if ($signed(vertex4[v][split_axis]) < $signed({2'b00, plane_cell})) begin
+      if ($signed(vertex3[v][split_axis]) < $signed({2'b00, plane_cell})) begin
         has_left = 1'b1;
         for (int a = 0; a < 3; a++) begin
-          if ($signed(vertex4[v][a]) < vertex_left.lo[a]) begin
-            vertex_left.lo[a] = vertex4[v][a];
+          if ($signed(vertex3[v][a]) < vertex_left.lo[a]) begin
+            vertex_left.lo[a] = vertex3[v][a];
           end
-          if ($signed(13'($signed(vertex4[v][a])) + 13'sd1) > vertex_left.hi_plus[a]) begin
-            vertex_left.hi_plus[a] = 13'($signed(vertex4[v][a])) + 13'sd1;
+          if ($signed(13'($signed(vertex3[v][a])) + 13'sd1) > vertex_left.hi_plus[a]) begin
+            vertex_left.hi_plus[a] = 13'($signed(vertex3[v][a])) + 13'sd1;
           end
         end
       end else begin
         has_right = 1'b1;
         for (int a = 0; a < 3; a++) begin
-          if ($signed(vertex4[v][a]) < vertex_right.lo[a]) begin
-            vertex_right.lo[a] = vertex4[v][a];
+          if ($signed(vertex3[v][a]) < vertex_right.lo[a]) begin
+            vertex_right.lo[a] = vertex3[v][a];
           end
-          if ($signed(13'($signed(vertex4[v][a])) + 13'sd1) > vertex_right.hi_plus[a]) begin
-            vertex_right.hi_plus[a] = 13'($signed(vertex4[v][a])) + 13'sd1;
+          if ($signed(13'($signed(vertex3[v][a])) + 13'sd1) > vertex_right.hi_plus[a]) begin
+            vertex_right.hi_plus[a] = 13'($signed(vertex3[v][a])) + 13'sd1;
           end
         end
       end
     end
   end
 
-  // stage 5: costs out of the multipliers, segment out of the clip
-  logic              valid5;
-  logic              last5;
-  logic              init_a5;
-  logic              init_b5;
-  logic [255:0]      ref5;
-  cbox_t             ref_box5;
-  logic              wide5;
-  logic [1:0]        class5;
-  wbox_t             vertex_left5;
-  wbox_t             vertex_right5;
-  logic              has_left5;
-  logic              has_right5;
+  // stage 4: costs out of the multipliers, segment out of the clip
+  logic              valid4;
+  logic              last4;
+  logic              init_a4;
+  logic              init_b4;
+  cbox_t             ref_box4;
+  logic              wide4;
+  logic [1:0]        class4;
+  wbox_t             vertex_left4;
+  wbox_t             vertex_right4;
+  logic              has_left4;
+  logic              has_right4;
 
   always_ff @(posedge up_clk) begin
     if (pass_clear) begin
-      valid5 <= 1'b0;
-      init_a5 <= 1'b0;
-      init_b5 <= 1'b0;
+      valid4 <= 1'b0;
+      init_a4 <= 1'b0;
+      init_b4 <= 1'b0;
     end else begin
-      valid5 <= valid4;
-      init_a5 <= init_a4;
-      init_b5 <= init_b4;
+      valid4 <= valid3;
+      init_a4 <= init_a3;
+      init_b4 <= init_b3;
     end
   end
 
   always_ff @(posedge up_clk) begin
-    ref5 <= ref4;
-    last5 <= last4;
-    ref_box5 <= ref_box4;
-    wide5 <= wide4;
-    class5 <= class4;
-    vertex_left5 <= vertex_left;
-    vertex_right5 <= vertex_right;
-    has_left5 <= has_left;
-    has_right5 <= has_right;
+    last4 <= last3;
+    ref_box4 <= ref_box3;
+    wide4 <= wide3;
+    class4 <= class3;
+    vertex_left4 <= vertex_left;
+    vertex_right4 <= vertex_right;
+    has_left4 <= has_left;
+    has_right4 <= has_right;
   end
 
   // The costs of the two start-up items become the node constants, which settle
   // well before the first reference reaches the test.
   always_ff @(posedge unit_clk) begin
-    if (init_a5) begin
+    if (init_a4) begin
       cost_base <= 42'(cost_left) + 42'(cost_right);
     end
-    if (init_b5) begin
+    if (init_b4) begin
       cost_moved_right <= 42'(cost_left);
       cost_moved_left <= 42'(cost_right);
     end
@@ -746,12 +686,12 @@ module partition
   end
 
   // child boxes in cells
-  logic  segment_empty;
-  wbox_t child_left;
-  wbox_t child_right;
-  logic  empty_left;
-  logic  empty_right;
-  logic [1:0] kind5;
+  logic       segment_empty;
+  wbox_t      child_left;
+  wbox_t      child_right;
+  logic       empty_left;
+  logic       empty_right;
+  logic [1:0] kind4;
 
   always_comb begin
     segment_empty = 1'b0;
@@ -763,31 +703,31 @@ module partition
   end
 
   always_comb begin
-    child_left = vertex_left5;
-    child_right = vertex_right5;
-    empty_left = !has_left5 && segment_empty;
-    empty_right = !has_right5 && segment_empty;
-    if (wide5) begin
+    child_left = vertex_left4;
+    child_right = vertex_right4;
+    empty_left = !has_left4 && segment_empty;
+    empty_right = !has_right4 && segment_empty;
+    if (wide4) begin
       empty_left = 1'b0;
       empty_right = 1'b0;
       for (int a = 0; a < 3; a++) begin
-        child_left.lo[a] = 12'(ref_box5.lo[a]);
-        child_left.hi_plus[a] = 13'(ref_box5.hi[a]) + 13'sd1;
-        child_right.lo[a] = 12'(ref_box5.lo[a]);
-        child_right.hi_plus[a] = 13'(ref_box5.hi[a]) + 13'sd1;
+        child_left.lo[a] = 12'(ref_box4.lo[a]);
+        child_left.hi_plus[a] = 13'(ref_box4.hi[a]) + 13'sd1;
+        child_right.lo[a] = 12'(ref_box4.lo[a]);
+        child_right.hi_plus[a] = 13'(ref_box4.hi[a]) + 13'sd1;
       end
     end else if (!segment_empty) begin
       for (int a = 0; a < 3; a++) begin
-        if ($signed(12'(segment.lo[a])) < vertex_left5.lo[a]) begin
+        if ($signed(12'(segment.lo[a])) < vertex_left4.lo[a]) begin
           child_left.lo[a] = 12'(segment.lo[a]);
         end
-        if ($signed(13'(segment.hi[a]) + 13'sd1) > vertex_left5.hi_plus[a]) begin
+        if ($signed(13'(segment.hi[a]) + 13'sd1) > vertex_left4.hi_plus[a]) begin
           child_left.hi_plus[a] = 13'(segment.hi[a]) + 13'sd1;
         end
-        if ($signed(12'(segment.lo[a])) < vertex_right5.lo[a]) begin
+        if ($signed(12'(segment.lo[a])) < vertex_right4.lo[a]) begin
           child_right.lo[a] = 12'(segment.lo[a]);
         end
-        if ($signed(13'(segment.hi[a]) + 13'sd1) > vertex_right5.hi_plus[a]) begin
+        if ($signed(13'(segment.hi[a]) + 13'sd1) > vertex_right4.hi_plus[a]) begin
           child_right.hi_plus[a] = 13'(segment.hi[a]) + 13'sd1;
         end
       end
@@ -799,50 +739,48 @@ module partition
   end
 
   always_comb begin
-    if (class5 == CLASS_LEFT) begin
-      kind5 = KIND_LEFT;
-    end else if (class5 == CLASS_RIGHT) begin
-      kind5 = KIND_RIGHT;
+    if (class4 == CLASS_LEFT) begin
+      kind4 = KIND_LEFT;
+    end else if (class4 == CLASS_RIGHT) begin
+      kind4 = KIND_RIGHT;
     end else if (whole_left) begin
-      kind5 = KIND_LEFT;
+      kind4 = KIND_LEFT;
     end else if (whole_right) begin
-      kind5 = KIND_RIGHT;
+      kind4 = KIND_RIGHT;
     end else begin
-      kind5 = KIND_SPLIT;
+      kind4 = KIND_SPLIT;
     end
   end
 
-  // stage 6: split point, a split straddler stays two cycles
-  logic         valid6;
-  logic         last6;
-  logic [255:0] ref6;
-  logic [1:0]   kind6;
-  wbox_t        child_left6;
-  wbox_t        child_right6;
-  logic         empty_left6;
-  logic         empty_right6;
-  logic         second;
-  logic         split_first;
+  // stage 5: split point, a split straddler stays two cycles
+  logic  valid5;
+  logic  last5;
+  logic [1:0] kind5;
+  wbox_t child_left5;
+  wbox_t child_right5;
+  logic  empty_left5;
+  logic  empty_right5;
+  logic  second;
+  logic  split_first;
 
   always_ff @(posedge up_clk) begin
     if (pass_clear) begin
-      valid6 <= 1'b0;
+      valid5 <= 1'b0;
     end else begin
-      valid6 <= valid5;
+      valid5 <= valid4;
     end
   end
 
   always_ff @(posedge up_clk) begin
-    ref6 <= ref5;
-    last6 <= last5;
-    kind6 <= kind5;
-    child_left6 <= child_left;
-    child_right6 <= child_right;
-    empty_left6 <= empty_left;
-    empty_right6 <= empty_right;
+    last5 <= last4;
+    kind5 <= kind4;
+    child_left5 <= child_left;
+    child_right5 <= child_right;
+    empty_left5 <= empty_left;
+    empty_right5 <= empty_right;
   end
 
-  assign split_first = valid6 && kind6 == KIND_SPLIT && !second;
+  assign split_first = valid5 && kind5 == KIND_SPLIT && !second;
 
   always_ff @(posedge down_clk) begin
     if (pass_clear) begin
@@ -853,35 +791,62 @@ module partition
   end
 
   // FP32 child box, rounded outward
-  wbox_t  child_box6;
+  wbox_t  child_box5;
   fp32_t  child_low [3];
   fp32_t  child_high [3];
 
-  assign child_box6 = second ? child_right6 : child_left6;
+  assign child_box5 = second ? child_right5 : child_left5;
 
   for (genvar a = 0; a < 3; a++) begin : g_child_axis
     grid_to_fp u_low (
       .clk      (down_clk),
       .grid     (node_grid[a]),
-      .offset   (20'(child_box6.lo[a]) <<< 6),
+      .offset   (20'(child_box5.lo[a]) <<< 6),
       .round_up (1'b0),
       .value    (child_low[a])
     );
     grid_to_fp u_high (
       .clk      (down_clk),
       .grid     (node_grid[a]),
-      .offset   (20'(child_box6.hi_plus[a]) <<< 6),
+      .offset   (20'(child_box5.hi_plus[a]) <<< 6),
       .round_up (1'b1),
       .value    (child_high[a])
     );
   end
 
-  // stage 7: inside the conversion
-  logic         valid7;
-  logic         last7;
-  logic [255:0] ref7;
-  logic [1:0]   kind7;
-  logic         empty7;
+  // stage 6: inside the conversion
+  logic       valid6;
+  logic       last6;
+  logic [1:0] kind6;
+  logic       empty6;
+
+  always_ff @(posedge down_clk) begin
+    if (pass_clear) begin
+      valid6 <= 1'b0;
+    end else begin
+      valid6 <= valid5;
+    end
+  end
+
+  always_ff @(posedge down_clk) begin
+    last6 <= last5 && !split_first;
+    if (kind5 != KIND_SPLIT) begin
+      kind6 <= kind5;
+    end else begin
+      kind6 <= second ? KIND_CHILD_RIGHT : KIND_CHILD_LEFT;
+    end
+    empty6 <= second ? empty_right5 : empty_left5;
+  end
+
+  // stage 7: child box against the reference bounds
+  // The reference leaves its queue with the item's last child.
+  logic       valid7;
+  logic       last7;
+  logic [1:0] kind7;
+  logic       empty7;
+  fp32_t      child_low7 [3];
+  fp32_t      child_high7 [3];
+  logic       ref_missing;
 
   always_ff @(posedge down_clk) begin
     if (pass_clear) begin
@@ -892,24 +857,48 @@ module partition
   end
 
   always_ff @(posedge down_clk) begin
-    ref7 <= ref6;
-    last7 <= last6 && !split_first;
-    if (kind6 != KIND_SPLIT) begin
-      kind7 <= kind6;
-    end else begin
-      kind7 <= second ? KIND_CHILD_RIGHT : KIND_CHILD_LEFT;
-    end
-    empty7 <= second ? empty_right6 : empty_left6;
+    last7 <= last6;
+    kind7 <= kind6;
+    empty7 <= empty6;
+    child_low7 <= child_low;
+    child_high7 <= child_high;
   end
 
-  // stage 8: child box against the reference bounds
+  assign ref_missing = valid7 && !ref_have[ref_head];
+  assign ref_pop = valid7 && down_advance && (kind7 != KIND_CHILD_LEFT);
+
+  fp32_t  bound_low [3];
+  fp32_t  bound_high [3];
+  logic   cut_empty7;
+  logic   side_empty7;
+
+  always_comb begin
+    cut_empty7 = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      fp32_t ref_min;
+      fp32_t ref_max;
+      ref_min = head_ref[64 + 32 * a +: 32];
+      ref_max = head_ref[160 + 32 * a +: 32];
+      bound_low[a] = fp_less(child_low7[a], ref_min) ? ref_min : child_low7[a];
+      bound_high[a] = fp_less(ref_max, child_high7[a]) ? ref_max : child_high7[a];
+      // Test the four orderings in parallel in place of comparing the two results.
+      if (fp_less(child_high7[a], child_low7[a]) || fp_less(ref_max, child_low7[a])
+          || fp_less(child_high7[a], ref_min) || fp_less(ref_max, ref_min)) begin
+        cut_empty7 = 1'b1;
+      end
+    end
+  end
+
+  assign side_empty7 = empty7 || cut_empty7;
+
+  // stage 8: write decision
   logic         valid8;
   logic         last8;
   logic [255:0] ref8;
   logic [1:0]   kind8;
   logic         empty8;
-  fp32_t        child_low8 [3];
-  fp32_t        child_high8 [3];
+  fp32_t [5:0]  bounds8;
+  logic         left_empty_hold;
 
   always_ff @(posedge down_clk) begin
     if (pass_clear) begin
@@ -920,66 +909,16 @@ module partition
   end
 
   always_ff @(posedge down_clk) begin
-    ref8 <= ref7;
+    ref8 <= head_ref;
     last8 <= last7;
     kind8 <= kind7;
-    empty8 <= empty7;
-    child_low8 <= child_low;
-    child_high8 <= child_high;
-  end
-
-  fp32_t  bound_low [3];
-  fp32_t  bound_high [3];
-  logic   cut_empty8;
-  logic   side_empty8;
-
-  always_comb begin
-    cut_empty8 = 1'b0;
+    empty8 <= side_empty7;
     for (int a = 0; a < 3; a++) begin
-      fp32_t ref_min;
-      fp32_t ref_max;
-      ref_min = ref8[64 + 32 * a +: 32];
-      ref_max = ref8[160 + 32 * a +: 32];
-      bound_low[a] = fp_less(child_low8[a], ref_min) ? ref_min : child_low8[a];
-      bound_high[a] = fp_less(ref_max, child_high8[a]) ? ref_max : child_high8[a];
-      // Test the four orderings in parallel in place of comparing the two results.
-      if (fp_less(child_high8[a], child_low8[a]) || fp_less(ref_max, child_low8[a])
-          || fp_less(child_high8[a], ref_min) || fp_less(ref_max, ref_min)) begin
-        cut_empty8 = 1'b1;
-      end
+      bounds8[a] <= bound_low[a];
+      bounds8[3 + a] <= bound_high[a];
     end
-  end
-
-  assign side_empty8 = empty8 || cut_empty8;
-
-  // stage 9: write decision
-  logic         valid9;
-  logic         last9;
-  logic [255:0] ref9;
-  logic [1:0]   kind9;
-  logic         empty9;
-  fp32_t [5:0]  bounds9;
-  logic         left_empty_hold;
-
-  always_ff @(posedge down_clk) begin
-    if (pass_clear) begin
-      valid9 <= 1'b0;
-    end else begin
-      valid9 <= valid8;
-    end
-  end
-
-  always_ff @(posedge down_clk) begin
-    ref9 <= ref8;
-    last9 <= last8;
-    kind9 <= kind8;
-    empty9 <= side_empty8;
-    for (int a = 0; a < 3; a++) begin
-      bounds9[a] <= bound_low[a];
-      bounds9[3 + a] <= bound_high[a];
-    end
-    if (kind9 == KIND_CHILD_LEFT) begin
-      left_empty_hold <= empty9;
+    if (kind8 == KIND_CHILD_LEFT) begin
+      left_empty_hold <= empty8;
     end
   end
 
@@ -995,7 +934,7 @@ module partition
     write_right = 1'b0;
     write_child = 1'b0;
     write_duplicate = 1'b0;
-    case (kind9)
+    case (kind8)
       KIND_LEFT: begin
         write_right = 1'b0;
       end
@@ -1003,12 +942,12 @@ module partition
         write_right = 1'b1;
       end
       KIND_CHILD_LEFT: begin
-        write_needed = !empty9;
-        write_child = !side_empty8;
+        write_needed = !empty8;
+        write_child = !side_empty7;
       end
       default: begin
         write_right = 1'b1;
-        write_needed = left_empty_hold || !empty9;
+        write_needed = left_empty_hold || !empty8;
         write_child = !left_empty_hold;
         write_duplicate = !left_empty_hold;
       end
@@ -1036,12 +975,12 @@ module partition
   assign fill = fill_left + fill_right;
   assign current_free = buf_free[current_buf];
   assign near_full = (fill == 7'd63);
-  assign down_stall = valid9 && (!current_free || (seg_valid && (near_full || last9)));
+  assign down_stall = (valid8 && (!current_free || (seg_valid && (near_full || last8)))) || ref_missing;
   assign down_advance = !down_stall;
   assign up_advance = down_advance && !split_first;
 
-  assign write_now = valid9 && down_advance && write_needed;
-  assign end_now = valid9 && down_advance && last9;
+  assign write_now = valid8 && down_advance && write_needed;
+  assign end_now = valid8 && down_advance && last8;
   assign fill_left_after = fill_left + 7'(write_now && !write_right);
   assign fill_right_after = fill_right + 7'(write_now && write_right);
   assign handover = (fill_left_after + fill_right_after == 7'd64)
@@ -1061,8 +1000,8 @@ module partition
     stg_wr_buf <= current_buf;
     stg_wr_right <= write_right;
     stg_wr_index <= write_right ? (6'd63 - fill_right[5:0]) : fill_left[5:0];
-    stg_wr_data[63:0] <= ref9[63:0];
-    stg_wr_data[255:64] <= write_child ? bounds9 : ref9[255:64];
+    stg_wr_data[63:0] <= ref8[63:0];
+    stg_wr_data[255:64] <= write_child ? bounds8 : ref8[255:64];
   end
 
   always_ff @(posedge unit_clk) begin

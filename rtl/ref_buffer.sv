@@ -19,9 +19,12 @@ module ref_buffer
   output logic [255:0]      rd_data
 );
 
+  logic                   write_en;
+  logic [8:0]             write_slot;
+  logic [1:0]             read_free;
+  logic                   pick;
+  logic                   turn;
   logic [8:0]             read_slot;
-  logic                   read_any;
-  logic                   read_bank_written;
   logic                   read_go;
   logic [1:0]             bank_write;
   logic [1:0]             bank_read;
@@ -32,24 +35,36 @@ module ref_buffer
   logic                   bank_q1;
   logic [255:0]           read_data_q;
 
-  // select the reader
-  // Setup and partition never read in the same pass, so a fixed priority
-  // is enough.
-  assign read_slot = rd_req[0] ? rd_slot[0] : rd_slot[1];
-  assign read_any = |rd_req;
+  assign write_en = ref_wr_en;
+  assign write_slot = ref_wr_slot;
 
-  // grant when fetch leaves the bank free
-  assign read_bank_written = ref_wr_en && (ref_wr_slot[0] == read_slot[0]);
-  assign read_go = read_any && !read_bank_written;
-  assign rd_gnt[0] = read_go && rd_req[0];
-  assign rd_gnt[1] = read_go && !rd_req[0];
+  // grant a reader whose bank is not written
+  // Setup and partition both read in the second pass of a large node. When
+  // both can go, the one that was not granted last goes first.
+  for (genvar i = 0; i < 2; i++) begin : g_reader
+    assign read_free[i] = rd_req[i] && !(write_en && (write_slot[0] == rd_slot[i][0]));
+  end
+
+  assign pick = read_free[1] && (!read_free[0] || turn);
+  assign read_go = |read_free;
+  assign read_slot = pick ? rd_slot[1] : rd_slot[0];
+  assign rd_gnt[0] = read_free[0] && !pick;
+  assign rd_gnt[1] = pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+    end else if (read_go) begin
+      turn <= !pick;
+    end
+  end
 
   // drive the bank ports
   for (genvar b = 0; b < 2; b++) begin : g_port
-    assign bank_write[b] = ref_wr_en && (ref_wr_slot[0] == b[0]);
+    assign bank_write[b] = write_en && (write_slot[0] == b[0]);
     assign bank_read[b] = read_go && (read_slot[0] == b[0]);
     assign bank_ce[b] = bank_write[b] || bank_read[b];
-    assign bank_addr[b] = bank_write[b] ? ref_wr_slot[8:1] : read_slot[8:1];
+    assign bank_addr[b] = bank_write[b] ? write_slot[8:1] : read_slot[8:1];
   end
 
   ref_bank u_bank0 (

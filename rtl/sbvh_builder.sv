@@ -298,6 +298,8 @@ module sbvh_builder
   logic         vtx_wr_en;
   logic [8:0]   vtx_wr_slot;
   logic [287:0] vtx_wr_data;
+  logic         gathered;
+  logic         gathered_take;
 
   // Partition is the reader from its pass start to the next binning pass
   assign used_count = fetch_pass ? part_used_count : setup_used_count;
@@ -314,6 +316,8 @@ module sbvh_builder
     .fetch_error (fetch_error),
     .avail_count (avail_count),
     .used_count  (used_count),
+    .gathered      (gathered),
+    .gathered_take (gathered_take),
     .ar_valid    (ar_valid),
     .ar_ready    (ar_ready),
     .ar_addr     (ar_addr),
@@ -355,12 +359,23 @@ module sbvh_builder
     .rd_data       (ref_rd_data)
   );
 
+  // Reference records from setup to partition
+  logic         rec_wr_req;
+  logic [8:0]   rec_wr_slot;
+  logic [195:0] rec_wr_data;
+  logic         rec_wr_gnt;
+  logic [23:0]  record_count;
+
   vertex_buffer u_vertex_buffer (
     .clk           (core_clk),
     .rst           (rst_vertex_buffer),
     .vtx_wr_en     (vtx_wr_en),
     .vtx_wr_slot   (vtx_wr_slot),
     .vtx_wr_data   (vtx_wr_data),
+    .rec_wr_req    (rec_wr_req),
+    .rec_wr_slot   (rec_wr_slot),
+    .rec_wr_data   (rec_wr_data),
+    .rec_wr_gnt    (rec_wr_gnt),
     .rd_req        (vtx_rd_req),
     .rd_slot       (vtx_rd_slot),
     .rd_gnt        (vtx_rd_gnt),
@@ -388,8 +403,12 @@ module sbvh_builder
     .grid              (grid),
     .pass_start        (fetch_start),
     .pass              (fetch_pass),
+    .pass_abort        (part_abort),
+    .split_axis        (node_decision.axis),
     .avail_count       (avail_count),
     .used_count        (setup_used_count),
+    .gathered          (gathered),
+    .gathered_take     (gathered_take),
     .ref_rd_req        (ref_rd_req[0]),
     .ref_rd_slot       (ref_rd_slot[0]),
     .ref_rd_gnt        (ref_rd_gnt[0]),
@@ -405,7 +424,12 @@ module sbvh_builder
     .plane_valid       (plane_valid),
     .plane_ready       (plane_ready),
     .plane_rec         (plane_rec),
-    .setup_done        (setup_done)
+    .setup_done        (setup_done),
+    .rec_wr_req        (rec_wr_req),
+    .rec_wr_slot       (rec_wr_slot),
+    .rec_wr_data       (rec_wr_data),
+    .rec_wr_gnt        (rec_wr_gnt),
+    .record_count      (record_count)
   );
 
   // Plane dispatcher
@@ -486,7 +510,6 @@ module sbvh_builder
   );
 
   // Partition
-  logic         large_node;
   logic         stg_wr_en;
   logic         stg_wr_buf;
   logic [5:0]   stg_wr_index;
@@ -500,8 +523,6 @@ module sbvh_builder
   logic [39:0]  seg_right_addr;
   logic [1:0]   seg_free;
 
-  assign large_node = (node.ref_count > 24'(SLOTS));
-
   partition u_partition (
     .clk               (core_clk),
     .rst               (rst_partition),
@@ -513,25 +534,24 @@ module sbvh_builder
     .ref_count         (node.ref_count),
     .left_addr         (node.left_addr),
     .right_addr        (node.right_addr),
-    .large_node        (large_node),
     .part_done         (part_done),
     .left_count        (left_count),
     .right_count       (right_count),
     .duplicates        (duplicates),
     .child_min         (child_min),
     .child_max         (child_max),
-    .avail_count       (avail_count),
+    .avail_count       (record_count),
     .used_count        (part_used_count),
     .ref_rd_req        (ref_rd_req[1]),
     .ref_rd_slot       (ref_rd_slot[1]),
     .ref_rd_gnt        (ref_rd_gnt[1]),
     .ref_rd_data_valid (ref_rd_data_valid[1]),
     .ref_rd_data       (ref_rd_data),
-    .vtx_rd_req        (vtx_rd_req[1]),
-    .vtx_rd_slot       (vtx_rd_slot[1]),
-    .vtx_rd_gnt        (vtx_rd_gnt[1]),
-    .vtx_rd_data_valid (vtx_rd_data_valid[1]),
-    .vtx_rd_data       (vtx_rd_data),
+    .rec_rd_req        (vtx_rd_req[1]),
+    .rec_rd_slot       (vtx_rd_slot[1]),
+    .rec_rd_gnt        (vtx_rd_gnt[1]),
+    .rec_rd_data_valid (vtx_rd_data_valid[1]),
+    .rec_rd_data       (vtx_rd_data[195:0]),
     .stg_wr_en         (stg_wr_en),
     .stg_wr_buf        (stg_wr_buf),
     .stg_wr_index      (stg_wr_index),

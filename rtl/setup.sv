@@ -16,10 +16,14 @@ module setup
   output grid_t         grid,
   input  logic          pass_start,
   input  logic          pass,
+  input  logic          pass_abort,
+  input  logic [1:0]    split_axis,
 
   // slot credits
   input  logic [23:0]   avail_count,
   output logic [23:0]   used_count,
+  input  logic          gathered,
+  output logic          gathered_take,
 
   // reference buffer reader
   output logic          ref_rd_req,
@@ -41,7 +45,14 @@ module setup
   output logic          plane_valid,
   input  logic          plane_ready,
   output plane_rec_t    plane_rec,
-  output logic          setup_done
+  output logic          setup_done,
+
+  // reference records into the vertex buffer
+  output logic          rec_wr_req,
+  output logic [8:0]    rec_wr_slot,
+  output logic [195:0]  rec_wr_data,
+  input  logic          rec_wr_gnt,
+  output logic [23:0]   record_count
 );
 
   localparam int RECORDS = 3;
@@ -63,6 +74,16 @@ module setup
     vcell_t [2:0]  vertex;
   } axis_rec_t;
 
+  // reference record as partition reads it from the vertex buffer
+  typedef struct packed {
+    logic [2:0][2:0]   exit_bin;
+    logic [2:0][2:0]   entry_bin;
+    logic [2:0][2:0]   centroid_bin;
+    cbox_t             ref_box;
+    logic              wide;
+    vcell_t [2:0][2:0] vertex;
+  } ref_rec_t;
+
   // converter outputs of one value
   typedef struct packed {
     logic          negative;
@@ -73,6 +94,10 @@ module setup
 
   logic                 running;
   logic [23:0]          total;
+  logic                 second_pass;
+  logic                 keep_records;
+  logic [1:0]           part_axis;
+  logic                 clear;
 
   // buffered reads, two references deep
   fp32_t [5:0]          raw_bounds [2];
@@ -81,12 +106,17 @@ module setup
   logic [1:0]           ref_full;
   logic [1:0]           vtx_reserved;
   logic [1:0]           vtx_full;
+  logic [1:0]           needs;
+  logic [1:0]           needs_next;
   logic                 ref_return;
-  logic                 vtx_return;
+  logic                 vtx_return_q1;
+  logic                 vtx_return_q2;
   logic [23:0]          ref_index;
   logic [23:0]          vtx_index;
   logic                 ref_granted;
   logic                 vtx_granted;
+  logic                 vtx_skip;
+  logic                 vtx_step;
   logic [23:0]          ref_index_next;
   logic [23:0]          vtx_index_next;
   logic [1:0]           release_raw;
@@ -96,10 +126,14 @@ module setup
   logic [1:0]           vtx_filled;
   logic [1:0]           vtx_reserved_next;
   logic [1:0]           vtx_full_next;
+  logic                 vtx_wanted;
+  logic                 vtx_in_order;
 
   // conversion, one axis a cycle
   logic                 conv_valid;
   logic                 conv_grid;
+  logic                 conv_short;
+  logic                 conv_last;
   logic [1:0]           conv_axis;
   logic                 conv_raw;
   logic [1:0]           conv_slot;
@@ -107,19 +141,20 @@ module setup
   logic                 conv_start;
   logic [1:0]           record_tail;
   logic [1:0]           record_head;
-  logic [1:0]           record_count;
   logic                 record_room;
   scaled_t [4:0]        scaled_next;
   fp32_t [4:0]          conv_value;
 
   logic                 valid_s1;
   logic                 grid_s1;
+  logic                 last_s1;
   logic [1:0]           axis_s1;
   logic [1:0]           slot_s1;
   scaled_t [4:0]        scaled_s1;
   logic signed [41:0]   q_next [5];
 
   logic                 valid_s2;
+  logic                 last_s2;
   logic [1:0]           axis_s2;
   logic [1:0]           slot_s2;
   logic [15:0]          low_s2;
@@ -131,14 +166,21 @@ module setup
   logic [2:0]           outside;
   axis_rec_t            axis_next;
 
-  // converted references waiting to be sent
+  // converted references waiting to be sent and written
   axis_rec_t [2:0]      record [RECORDS];
+  logic [RECORDS-1:0]   held;
+  logic [RECORDS-1:0]   converted;
   logic [RECORDS-1:0]   complete;
+  logic [RECORDS-1:0]   unwritten;
   logic [1:0]           emit_axis;
   logic [23:0]          emitted;
   logic                 take;
   logic                 last_take;
   axis_rec_t            emit_rec;
+  logic [1:0]           write_head;
+  logic                 write_done;
+  logic                 last_write;
+  ref_rec_t             write_rec;
 
   // node grid, from the converters while no pass runs
   grid_calc u_grid (
@@ -155,73 +197,107 @@ module setup
     .grid        (grid)
   );
 
-  // follow the binning pass
+  // follow the pass
+  // The binning pass sends reference-axis records and, for a node that
+  // fits the buffers, writes reference records. The second pass of a large
+  // node only writes reference records.
+  assign clear = rst | pass_start | pass_abort;
   assign take = plane_valid & plane_ready;
   assign last_take = take & (emit_axis == 2'd2) & (emitted + 24'd1 == total);
+  assign write_done = rec_wr_req & rec_wr_gnt;
+  assign last_write = write_done & (record_count + 24'd1 == total);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || pass_abort) begin
       running <= 1'b0;
       setup_done <= 1'b0;
       total <= '0;
     end else if (pass_start) begin
-      running <= ~pass & (ref_count != 24'd0);
+      running <= (ref_count != 24'd0);
       setup_done <= ~pass & (ref_count == 24'd0);
       total <= ref_count;
-    end else if (last_take) begin
+    end else if (second_pass ? last_write : last_take) begin
       running <= 1'b0;
-      setup_done <= 1'b1;
+      setup_done <= ~second_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      second_pass <= pass;
+      keep_records <= pass | (ref_count <= 24'(SLOTS));
+      part_axis <= split_axis;
     end
   end
 
   // reads of the next references, while a raw entry is free
+  // In the second pass only a straddler of a spatial split has its
+  // triangle in the buffer. Its flag comes from fetch with the reference,
+  // and the vertex read of a reference without one is skipped.
   assign ref_granted = ref_rd_req & ref_rd_gnt;
   assign vtx_granted = vtx_rd_req & vtx_rd_gnt;
+  assign vtx_step = vtx_granted | vtx_skip;
   assign ref_index_next = ref_index + {23'd0, ref_granted};
-  assign vtx_index_next = vtx_index + {23'd0, vtx_granted};
+  assign vtx_index_next = vtx_index + {23'd0, vtx_step};
+  assign gathered_take = ref_granted & second_pass;
 
   for (genvar e = 0; e < 2; e++) begin : g_raw_state
     assign release_raw[e] = conv_start & (next_raw == e[0]);
+    assign needs_next[e] = ~second_pass | ((ref_granted & (ref_index[0] == e[0])) ? gathered : needs[e]);
     assign ref_reserved_next[e] = (ref_reserved[e] | (ref_granted & (ref_index[0] == e[0]))) & ~release_raw[e];
-    assign vtx_reserved_next[e] = (vtx_reserved[e] | (vtx_granted & (vtx_index[0] == e[0]))) & ~release_raw[e];
+    assign vtx_reserved_next[e] = (vtx_reserved[e] | (vtx_step & (vtx_index[0] == e[0]))) & ~release_raw[e];
     assign ref_filled[e] = ref_full[e] | (ref_rd_data_valid & (ref_return == e[0]));
-    assign vtx_filled[e] = vtx_full[e] | (vtx_rd_data_valid & (vtx_return == e[0]));
+    assign vtx_filled[e] = vtx_full[e] | (vtx_rd_data_valid & (vtx_return_q2 == e[0]))
+                         | (vtx_skip & (vtx_index[0] == e[0]));
     assign ref_full_next[e] = ref_filled[e] & ~release_raw[e];
     assign vtx_full_next[e] = vtx_filled[e] & ~release_raw[e];
   end
 
+  // In the second pass a vertex read follows the read of its reference,
+  // which brings the flag.
+  assign vtx_in_order = ~second_pass | (vtx_index_next < ref_index_next);
+  assign vtx_wanted = running & (vtx_index_next < total) & (vtx_index_next < avail_count) & vtx_in_order
+                    & ~vtx_reserved_next[vtx_index_next[0]];
+
   // The request waits one cycle after the pass starts, so that the slot
   // count of the previous pass is never used.
   always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
+    if (clear) begin
       ref_index <= '0;
       vtx_index <= '0;
       ref_rd_req <= 1'b0;
       vtx_rd_req <= 1'b0;
+      vtx_skip <= 1'b0;
       ref_rd_slot <= '0;
       vtx_rd_slot <= '0;
       ref_reserved <= '0;
       vtx_reserved <= '0;
       ref_full <= '0;
       vtx_full <= '0;
+      needs <= '0;
       ref_return <= 1'b0;
-      vtx_return <= 1'b0;
     end else begin
       ref_index <= ref_index_next;
       vtx_index <= vtx_index_next;
       ref_rd_req <= running & (ref_index_next < total) & (ref_index_next < avail_count)
                   & ~ref_reserved_next[ref_index_next[0]];
-      vtx_rd_req <= running & (vtx_index_next < total) & (vtx_index_next < avail_count)
-                  & ~vtx_reserved_next[vtx_index_next[0]];
+      vtx_rd_req <= vtx_wanted & needs_next[vtx_index_next[0]];
+      vtx_skip <= vtx_wanted & ~needs_next[vtx_index_next[0]];
       ref_rd_slot <= ref_index_next[8:0];
       vtx_rd_slot <= vtx_index_next[8:0];
       ref_reserved <= ref_reserved_next;
       vtx_reserved <= vtx_reserved_next;
       ref_full <= ref_full_next;
       vtx_full <= vtx_full_next;
+      needs <= needs_next;
       ref_return <= ref_return ^ ref_rd_data_valid;
-      vtx_return <= vtx_return ^ vtx_rd_data_valid;
     end
+  end
+
+  // follow vertex reads to their raw entry
+  always_ff @(posedge clk) begin
+    vtx_return_q1 <= vtx_index[0];
+    vtx_return_q2 <= vtx_return_q1;
   end
 
   // capture returned reads, or the node bounds for the grid
@@ -241,7 +317,7 @@ module setup
 
     clock_gate u_vertex_gate (
       .clk         (clk),
-      .enable      ((vtx_rd_data_valid & (vtx_return == e[0])) | rst),
+      .enable      ((vtx_rd_data_valid & (vtx_return_q2 == e[0])) | rst),
       .test_enable (scan_en),
       .gated_clk   (vertex_clk)
     );
@@ -263,16 +339,19 @@ module setup
   end
 
   // start a reference once both reads are in and a record entry is free
-  // The room comes from the registered count alone, to keep plane_ready off
-  // this path.
-  assign record_room = (record_count != 2'(RECORDS));
-  assign conv_start = (~conv_valid | (conv_axis == 2'd2)) & ref_filled[next_raw] & vtx_filled[next_raw]
+  // The room comes from registered flags alone, to keep plane_ready off
+  // this path. A reference without its triangle converts the split axis
+  // alone, in one cycle.
+  assign record_room = ~held[record_tail];
+  assign conv_last = conv_short | (conv_axis == 2'd2);
+  assign conv_start = running & (~conv_valid | conv_last) & ref_filled[next_raw] & vtx_filled[next_raw]
                     & record_room;
 
   always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
+    if (clear) begin
       conv_valid <= 1'b0;
       conv_grid <= 1'b0;
+      conv_short <= 1'b0;
       conv_axis <= 2'd0;
       conv_raw <= 1'b0;
       conv_slot <= 2'd0;
@@ -282,20 +361,22 @@ module setup
     end else if (grid_start) begin
       conv_valid <= 1'b1;
       conv_grid <= 1'b1;
+      conv_short <= 1'b0;
       conv_axis <= 2'd0;
       conv_raw <= 1'b0;
     end else if (conv_start) begin
       conv_valid <= 1'b1;
       conv_grid <= 1'b0;
-      conv_axis <= 2'd0;
+      conv_short <= second_pass & ~needs[next_raw];
+      conv_axis <= (second_pass & ~needs[next_raw]) ? part_axis : 2'd0;
       conv_raw <= next_raw;
       conv_slot <= record_tail;
       next_raw <= ~next_raw;
       record_tail <= (record_tail == 2'(RECORDS - 1)) ? 2'd0 : record_tail + 2'd1;
       used_count <= used_count + 24'd1;
     end else if (conv_valid) begin
-      conv_valid <= (conv_axis != 2'd2);
-      conv_grid <= conv_grid & (conv_axis != 2'd2);
+      conv_valid <= ~conv_last;
+      conv_grid <= conv_grid & ~conv_last;
       conv_axis <= conv_axis + 2'd1;
     end
   end
@@ -320,7 +401,7 @@ module setup
   end
 
   always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
+    if (clear) begin
       valid_s1 <= 1'b0;
     end else begin
       valid_s1 <= conv_valid;
@@ -330,6 +411,7 @@ module setup
   // Data registers load every cycle and are read only under their valid.
   always_ff @(posedge clk) begin
     grid_s1 <= conv_grid;
+    last_s1 <= conv_last;
     axis_s1 <= conv_axis;
     slot_s1 <= conv_slot;
     scaled_s1 <= scaled_next;
@@ -348,7 +430,7 @@ module setup
   end
 
   always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
+    if (clear) begin
       valid_s2 <= 1'b0;
     end else begin
       valid_s2 <= valid_s1 & ~grid_s1;
@@ -379,6 +461,7 @@ module setup
   end
 
   always_ff @(posedge clk) begin
+    last_s2 <= last_s1;
     axis_s2 <= axis_s1;
     slot_s2 <= slot_s1;
     low_s2 <= bound_clamped[0];
@@ -434,28 +517,56 @@ module setup
     end
   end
 
+  // hold each record entry until it is sent and written
+  logic [RECORDS-1:0] sent_now;
+  logic [RECORDS-1:0] written_now;
+  logic [RECORDS-1:0] release_record;
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_release
+    assign sent_now[r] = take & (emit_axis == 2'd2) & (record_head == 2'(r));
+    assign written_now[r] = write_done & (write_head == 2'(r));
+    assign release_record[r] = converted[r] & (~complete[r] | sent_now[r]) & (~unwritten[r] | written_now[r]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      held <= '0;
+      converted <= '0;
+      complete <= '0;
+      unwritten <= '0;
+    end else begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (conv_start && record_tail == 2'(r)) begin
+          held[r] <= 1'b1;
+        end else if (release_record[r]) begin
+          held[r] <= 1'b0;
+        end
+        if (valid_s2 && last_s2 && slot_s2 == 2'(r)) begin
+          converted[r] <= 1'b1;
+          complete[r] <= ~second_pass;
+          unwritten[r] <= keep_records;
+        end else begin
+          if (release_record[r]) begin
+            converted[r] <= 1'b0;
+          end
+          if (sent_now[r]) begin
+            complete[r] <= 1'b0;
+          end
+          if (written_now[r]) begin
+            unwritten[r] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // send the three records of the oldest reference
   always_ff @(posedge clk) begin
-    if (rst || pass_start) begin
-      complete <= '0;
+    if (clear) begin
       record_head <= 2'd0;
-      record_count <= 2'd0;
       emit_axis <= 2'd0;
       emitted <= '0;
     end else begin
-      for (int r = 0; r < RECORDS; r++) begin
-        if (valid_s2 && axis_s2 == 2'd2 && slot_s2 == 2'(r)) begin
-          complete[r] <= 1'b1;
-        end
-        if (take && emit_axis == 2'd2 && record_head == 2'(r)) begin
-          complete[r] <= 1'b0;
-        end
-      end
-      if (conv_start && !(take && emit_axis == 2'd2)) begin
-        record_count <= record_count + 2'd1;
-      end else if (!conv_start && take && emit_axis == 2'd2) begin
-        record_count <= record_count - 2'd1;
-      end
       if (take) begin
         emit_axis <= (emit_axis == 2'd2) ? 2'd0 : emit_axis + 2'd1;
       end
@@ -493,5 +604,36 @@ module setup
   assign bin_rec.entry_bin = emit_rec.entry_bin;
   assign bin_rec.exit_bin = emit_rec.exit_bin;
   assign bin_rec.ref_box = plane_rec.triangle.ref_box;
+
+  // write the oldest converted record into its reference's vertex slot
+  // The record waits in its entry while fetch has the write port.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_head <= 2'd0;
+      record_count <= '0;
+    end else if (write_done) begin
+      write_head <= (write_head == 2'(RECORDS - 1)) ? 2'd0 : write_head + 2'd1;
+      record_count <= record_count + 24'd1;
+    end
+  end
+
+  always_comb begin
+    write_rec.wide = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      write_rec.exit_bin[a] = record[write_head][a].exit_bin;
+      write_rec.entry_bin[a] = record[write_head][a].entry_bin;
+      write_rec.centroid_bin[a] = record[write_head][a].centroid_bin;
+      write_rec.ref_box.lo[a] = record[write_head][a].lo;
+      write_rec.ref_box.hi[a] = record[write_head][a].hi;
+      write_rec.wide = write_rec.wide | record[write_head][a].wide;
+      for (int v = 0; v < 3; v++) begin
+        write_rec.vertex[v][a] = record[write_head][a].vertex[v];
+      end
+    end
+  end
+
+  assign rec_wr_req = unwritten[write_head];
+  assign rec_wr_slot = record_count[8:0];
+  assign rec_wr_data = write_rec;
 
 endmodule
