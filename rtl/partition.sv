@@ -52,6 +52,7 @@ module partition
 );
 
   localparam int DEPTH = 4;
+  localparam int COUNT = 16;
   localparam fp32_t FP_POS_INF = 32'h7f80_0000;
   localparam fp32_t FP_NEG_INF = 32'hff80_0000;
 
@@ -149,30 +150,38 @@ module partition
   );
 
   // node constants
-  logic [1:0]  split_axis;
-  logic [2:0]  split_plane;
-  logic        spatial;
-  cbox_t       box_left;
-  cbox_t       box_right;
-  logic [15:0] count_left;
-  logic [15:0] count_right;
-  grid_t       node_grid;
-  logic [23:0] node_refs;
-  logic [39:0] next_left_addr;
-  logic [39:0] next_right_addr;
+  // A node that reaches partition has at most 65535 references, because a
+  // larger one ends with OVERFLOW, so the counts of the pass are 16 bits.
+  logic              node_clk;
+  logic [1:0]        split_axis;
+  logic [2:0]        split_plane;
+  logic              spatial;
+  cbox_t             box_left;
+  cbox_t             box_right;
+  logic [15:0]       count_left;
+  logic [15:0]       count_right;
+  grid_t             node_grid;
+  logic [COUNT-1:0]  node_last;
+  logic [39:0]       next_left_addr;
+  logic [39:0]       next_right_addr;
 
-  always_ff @(posedge unit_clk) begin
-    if (part_start) begin
-      split_axis <= decision.axis;
-      split_plane <= decision.plane;
-      spatial <= decision.spatial;
-      box_left <= decision.left_box;
-      box_right <= decision.right_box;
-      count_left <= decision.left_count;
-      count_right <= decision.right_count;
-      node_grid <= grid;
-      node_refs <= ref_count;
-    end
+  clock_gate u_gate_node (
+    .clk         (clk),
+    .enable      (part_start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (node_clk)
+  );
+
+  always_ff @(posedge node_clk) begin
+    split_axis <= decision.axis;
+    split_plane <= decision.plane;
+    spatial <= decision.spatial;
+    box_left <= decision.left_box;
+    box_right <= decision.right_box;
+    count_left <= decision.left_count;
+    count_right <= decision.right_count;
+    node_grid <= grid;
+    node_last <= COUNT'(ref_count - 24'd1);
   end
 
   logic [9:0]  plane_cell;
@@ -222,14 +231,14 @@ module partition
   // record reads
   // Records are read ahead of the pipeline, and only once setup has
   // written them.
-  logic [23:0]      rec_next;
-  logic [23:0]      rec_next_plus;
-  logic [23:0]      rec_remaining;
+  logic [COUNT-1:0] rec_next;
+  logic [COUNT-1:0] rec_next_plus;
+  logic [COUNT-1:0] rec_remaining;
   logic [2:0]       rec_outstanding;
   logic [2:0]       rec_outstanding_after;
   logic [1:0]       rec_arrive;
   logic [DEPTH-1:0] rec_have;
-  logic [23:0]      popped;
+  logic [COUNT-1:0] popped;
   logic [1:0]       rec_head;
   logic             rec_taken;
   logic             rec_more;
@@ -244,8 +253,8 @@ module partition
   assign pop = reading && up_advance && rec_have[rec_head];
   assign rec_taken = rec_rd_req && rec_rd_gnt;
   assign rec_outstanding_after = rec_outstanding + 3'(rec_taken) - 3'(pop);
-  assign rec_more = rec_taken ? (rec_remaining > 24'd1) : (rec_remaining != 24'd0);
-  assign rec_available = rec_taken ? (rec_next_plus < avail_count) : (rec_next < avail_count);
+  assign rec_more = rec_taken ? (rec_remaining > COUNT'(1)) : (rec_remaining != '0);
+  assign rec_available = rec_taken ? (24'(rec_next_plus) < avail_count) : (24'(rec_next) < avail_count);
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear) begin
@@ -257,14 +266,14 @@ module partition
 
   always_ff @(posedge unit_clk) begin
     if (part_start) begin
-      rec_next <= 24'd0;
-      rec_next_plus <= 24'd1;
-      rec_remaining <= ref_count;
+      rec_next <= '0;
+      rec_next_plus <= COUNT'(1);
+      rec_remaining <= COUNT'(ref_count);
       rec_rd_slot <= 9'd0;
     end else if (rec_taken) begin
       rec_next <= rec_next_plus;
-      rec_next_plus <= rec_next_plus + 24'd1;
-      rec_remaining <= rec_remaining - 24'd1;
+      rec_next_plus <= rec_next_plus + COUNT'(1);
+      rec_remaining <= rec_remaining - COUNT'(1);
       rec_rd_slot <= rec_next_plus[8:0];
     end
   end
@@ -272,13 +281,13 @@ module partition
   always_ff @(posedge unit_clk) begin
     if (pass_clear || part_start) begin
       rec_outstanding <= 3'd0;
-      popped <= 24'd0;
+      popped <= '0;
       rec_arrive <= 2'd0;
       rec_have <= '0;
     end else begin
       rec_outstanding <= rec_outstanding_after;
       if (pop) begin
-        popped <= popped + 24'd1;
+        popped <= popped + COUNT'(1);
       end
       if (rec_rd_data_valid) begin
         rec_arrive <= rec_arrive + 2'd1;
@@ -342,9 +351,9 @@ module partition
   // A reference is read only for an item that is already in the pipeline,
   // and waits in the reference queue for the intersection stage. Its slot
   // is then finished with, because the item's record was read first.
-  logic [23:0]      ref_next;
-  logic [23:0]      ref_next_plus;
-  logic [23:0]      ref_remaining;
+  logic [COUNT-1:0] ref_next;
+  logic [COUNT-1:0] ref_next_plus;
+  logic [COUNT-1:0] ref_remaining;
   logic [2:0]       ref_outstanding;
   logic [2:0]       ref_outstanding_after;
   logic [1:0]       ref_arrive;
@@ -359,9 +368,9 @@ module partition
 
   assign ref_taken = ref_rd_req && ref_rd_gnt;
   assign ref_outstanding_after = ref_outstanding + 3'(ref_taken) - 3'(ref_pop);
-  assign ref_more = ref_taken ? (ref_remaining > 24'd1) : (ref_remaining != 24'd0);
+  assign ref_more = ref_taken ? (ref_remaining > COUNT'(1)) : (ref_remaining != '0);
   assign ref_available = ref_taken ? (ref_next_plus < popped) : (ref_next < popped);
-  assign used_count = ref_next;
+  assign used_count = 24'(ref_next);
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear) begin
@@ -373,14 +382,14 @@ module partition
 
   always_ff @(posedge unit_clk) begin
     if (part_start) begin
-      ref_next <= 24'd0;
-      ref_next_plus <= 24'd1;
-      ref_remaining <= ref_count;
+      ref_next <= '0;
+      ref_next_plus <= COUNT'(1);
+      ref_remaining <= COUNT'(ref_count);
       ref_rd_slot <= 9'd0;
     end else if (ref_taken) begin
       ref_next <= ref_next_plus;
-      ref_next_plus <= ref_next_plus + 24'd1;
-      ref_remaining <= ref_remaining - 24'd1;
+      ref_next_plus <= ref_next_plus + COUNT'(1);
+      ref_remaining <= ref_remaining - COUNT'(1);
       ref_rd_slot <= ref_next_plus[8:0];
     end
   end
@@ -473,7 +482,7 @@ module partition
   end
 
   always_ff @(posedge up_clk) begin
-    last1 <= (popped == node_refs - 24'd1);
+    last1 <= (popped == node_last);
     ref_box1 <= head_item.ref_box;
     union_left1 <= union_left;
     union_right1 <= union_right;
@@ -881,9 +890,10 @@ module partition
       ref_max = head_ref[160 + 32 * a +: 32];
       bound_low[a] = fp_less(child_low7[a], ref_min) ? ref_min : child_low7[a];
       bound_high[a] = fp_less(ref_max, child_high7[a]) ? ref_max : child_high7[a];
-      // Test the four orderings in parallel in place of comparing the two results.
-      if (fp_less(child_high7[a], child_low7[a]) || fp_less(ref_max, child_low7[a])
-          || fp_less(child_high7[a], ref_min) || fp_less(ref_max, ref_min)) begin
+      // Test the orderings in parallel in place of comparing the two results.
+      // The child's own bounds never cross, because a box that is not empty
+      // has hi + 1 above lo and the conversion is monotonic.
+      if (fp_less(ref_max, child_low7[a]) || fp_less(child_high7[a], ref_min) || fp_less(ref_max, ref_min)) begin
         cut_empty7 = 1'b1;
       end
     end
@@ -968,9 +978,9 @@ module partition
   logic [6:0]  fill_left_after;
   logic [6:0]  fill_right_after;
   logic        handover;
-  logic [23:0] left_total;
-  logic [23:0] right_total;
-  logic [23:0] duplicate_total;
+  logic [COUNT-1:0] left_total;
+  logic [COUNT-1:0] right_total;
+  logic [COUNT-1:0] duplicate_total;
 
   assign fill = fill_left + fill_right;
   assign current_free = buf_free[current_buf];
@@ -1085,25 +1095,25 @@ module partition
 
   always_ff @(posedge unit_clk) begin
     if (part_start) begin
-      left_total <= 24'd0;
-      right_total <= 24'd0;
-      duplicate_total <= 24'd0;
+      left_total <= '0;
+      right_total <= '0;
+      duplicate_total <= '0;
     end else begin
       if (write_now && !write_right) begin
-        left_total <= left_total + 24'd1;
+        left_total <= left_total + COUNT'(1);
       end
       if (write_now && write_right) begin
-        right_total <= right_total + 24'd1;
+        right_total <= right_total + COUNT'(1);
       end
       if (write_now && write_duplicate) begin
-        duplicate_total <= duplicate_total + 24'd1;
+        duplicate_total <= duplicate_total + COUNT'(1);
       end
     end
   end
 
-  assign left_count = left_total;
-  assign right_count = right_total;
-  assign duplicates = duplicate_total;
+  assign left_count = 24'(left_total);
+  assign right_count = 24'(right_total);
+  assign duplicates = 24'(duplicate_total);
 
   // child bounds, union of the written references
   fp32_t [1:0][2:0] union_min;
