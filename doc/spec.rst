@@ -241,11 +241,13 @@ the RTL checks the bound on every node.
 Partition
 ---------
 
-The partition unit classifies every reference on the split axis with the
-grid conversion of setup. For an object split a reference goes left when
-its centroid bin is below the plane. For a spatial split it goes left when
-its exit bin is below the plane, right when its entry bin is at or above
-the plane, and otherwise it straddles.
+The partition unit works from the reference records that setup leaves in
+the vertex buffer (see Reference records) and converts no FP32 value to the
+grid. It classifies every reference on the split axis from the bins of its
+record. For an object split a reference goes left when its centroid bin is
+below the plane. For a spatial split it goes left when its exit bin is below
+the plane, right when its entry bin is at or above the plane, and otherwise
+it straddles.
 
 A straddler is placed whole on one side when that costs less. With ``B``
 the reference box in cells, and ``L``, ``R``, ``NL`` and ``NR`` of the chosen
@@ -290,6 +292,15 @@ buffers, the left children from entry 0 upwards and the right children from
 entry 63 downwards. When a buffer is full or the node ends, the write engine
 drains it as at most two runs of bursts while partition fills the other.
 
+Partition reads each record a few references ahead of its pipeline. It
+reads the reference itself only after the record has entered the pipeline,
+into a queue of four references in front of the stage that intersects the
+child box with the reference bounds and forms the child reference, so the
+256-bit reference is not carried down the pipeline. A split straddler uses
+its reference for both children, in consecutive cycles. The pipeline waits
+at that stage when the reference has not yet arrived, which happens only
+while writes or setup hold the reference buffer.
+
 Buffers
 -------
 
@@ -306,24 +317,78 @@ Reference ``j`` of a node uses slot ``j mod 512`` of both the reference and
 the vertex buffer. The address of a slot in its bank is ``slot[8:1]``. The
 read data of every macro is registered beside the macro.
 
+Reference records
+~~~~~~~~~~~~~~~~~
+
+The vertex buffer holds the triangle of a reference only until setup has
+converted it. Setup then writes the reference's record into the same slot,
+and partition reads the record in place of the triangle. The record holds
+the results of the reference conversion that partition needs:
+
+=========== ================ ===============================================================
+Bits        Field            Content
+=========== ================ ===============================================================
+[107:0]     ``vertex``       vertex cells ``vc``, 12 bits signed, vertex ``v`` on axis ``a``
+                             at bit ``12 (3 v + a)``
+[108]       ``wide``         the triangle is wide
+[138:109]   ``box_lo``       ``lo`` cell of the reference box, axis ``a`` at bit ``109 + 10 a``
+[168:139]   ``box_hi``       ``hi`` cell of the reference box, axis ``a`` at bit ``139 + 10 a``
+[177:169]   ``centroid``     centroid bin, axis ``a`` at bit ``169 + 3 a``
+[186:178]   ``entry``        entry bin, axis ``a`` at bit ``178 + 3 a``
+[195:187]   ``exit``         exit bin, axis ``a`` at bit ``187 + 3 a``
+[287:196]                    zero
+=========== ================ ===============================================================
+
+Setup writes a record for every reference in the binning pass of a node of
+up to 512 references. In the binning pass of a larger node it writes none,
+because the slots are reused before partition starts. It writes them
+instead in the second pass, in which fetch reads the reference list again
+and gathers only the triangles of the straddlers of a spatial split. Fetch
+passes setup a flag for every reference, in reference order, that tells
+whether its triangle was gathered. Setup reads the reference and, where the
+flag is set, the triangle. It converts a reference with its triangle on all
+three axes, in three cycles, and one without on the split axis alone, in
+one cycle. Only the split axis's bins are then defined in the record, and
+partition needs no other field of it. Partition reads the records as setup
+writes them.
+
+In the second pass setup and partition both read every reference from the
+reference buffer, whose read port serves one of them per cycle, so a large
+node is partitioned at about one reference in two cycles.
+
 Bank schedule
 ~~~~~~~~~~~~~
 
-Fetch writes both buffers straight from the read data and never waits, so a
-write always goes ahead. A read from setup or partition is granted in a
-cycle in which its bank is not written, and waits otherwise. Because
-consecutive slots alternate between the banks, a waiting read is granted
-within two cycles. Per reference the binning pass makes one write and one
-read of each buffer, against three cycles of setup time.
+Fetch writes both buffers straight from the read data and never waits, so
+its write always goes ahead. Setup writes a record in a cycle in which fetch
+does not write the vertex buffer. Until then the record waits in its entry
+of setup's record store, and setup stops converting while no entry is free.
+A read is granted in a cycle in which its bank is not written, and waits
+otherwise. When setup and partition both have a read that can go, the one
+that was not granted last goes first. Because consecutive slots alternate
+between the banks, a waiting read is granted within a few cycles. Per
+reference the binning pass makes one write and one read of the reference
+buffer and, with the record, two writes and one read of the vertex buffer,
+against three cycles of setup time.
 
 Slot credits
 ~~~~~~~~~~~~
 
 Fetch counts the references that are in the buffers (reference and, where
-gathered, triangle), and the reader counts the references it has finished
-with. Fetch issues the read of reference ``j`` only when ``j`` is less than
-512 plus the reader's count, so a slot is never overwritten before it is
-read, and R data never has to wait.
+gathered, triangle), and setup reads reference ``j`` only when ``j`` is below
+that count. Setup counts the records it has written, and partition reads
+record ``j`` only when ``j`` is below that count, and reference ``j`` only
+after record ``j``.
+
+The reader that finishes with the slots counts them back to fetch. In the
+binning pass that is setup, which counts a reference when it starts to
+convert it. In the partition pass it is partition, which counts a reference
+when it has read both the record and the reference. Fetch issues the read
+of reference ``j`` only when ``j`` is less than 512 plus that count, so a
+slot is never overwritten before it is read, and R data never has to wait.
+Setup counts a reference before its record is written. This is safe because
+setup writes records in the binning pass only for a node whose slots are
+not reused, and in the second pass partition is the one that counts.
 
 Plane queue
 ~~~~~~~~~~~
@@ -408,7 +473,11 @@ node_ctrl to fetch           ``fetch_start``,         pass 0 binning, 1 partitio
                              ``fetch_pass``,          read of the pass has returned; ``fetch_error`` with it on SLVERR or
                              ``fetch_done``,          DECERR
                              ``fetch_error``
-fetch to reader              ``avail_count[23:0]``    references of the pass that are in the buffers
+fetch to setup               ``avail_count[23:0]``    references of the pass that are in the buffers
+fetch to setup               ``gathered``,            in the second pass, whether the triangle of the next reference
+                             ``gathered_take``        that setup reads was gathered; ``gathered_take`` from setup takes
+                                                      the flag when that reference's read is granted
+setup to partition           ``record_count[23:0]``   reference records of the pass that setup has written
 reader to fetch              ``used_count[23:0]``     references of the pass that the reader has finished with
 fetch to axi_rd              ``ar_valid/ready``,      read burst
                              ``ar_addr[39:0]``,
@@ -421,10 +490,16 @@ fetch to buffers             ``ref_wr_en``,           write of a slot; writes al
                              ``vtx_wr_en``,
                              ``vtx_wr_slot[8:0]``,
                              ``vtx_wr_data[287:0]``
-reader to buffers            ``rd_req``, ``rd_slot``, read; ``rd_gnt`` in the same cycle when the bank is free;
-                             ``rd_gnt``,              ``rd_data_valid`` two cycles after the grant
-                             ``rd_data_valid``,
-                             ``rd_data``
+setup to vertex buffer       ``rec_wr_req``,          write of a reference record, ``rec_wr_gnt`` in the same cycle
+                             ``rec_wr_slot[8:0]``,    when fetch does not write
+                             ``rec_wr_data[195:0]``,
+                             ``rec_wr_gnt``
+reader to buffers            ``rd_req``, ``rd_slot``, read by setup (reader 0) or partition (reader 1); ``rd_gnt`` in the
+                             ``rd_gnt``,              same cycle when the bank is free; ``rd_data_valid`` two cycles
+                             ``rd_data_valid``,       after the grant; partition's read of the vertex buffer returns
+                             ``rd_data``              the record
+node_ctrl to setup           ``split_axis``,          axis of the split for the second pass; ``part_abort`` ends the
+                             ``part_abort``           second pass after a read error, as for partition
 setup to bin_file            ``bin_valid``,           reference-axis record, taken every cycle it is valid
                              ``bin_rec``
 setup to plane_dispatch      ``plane_valid/ready``,   reference-axis record; setup sends ``bin_rec`` only in the cycle
