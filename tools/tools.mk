@@ -36,3 +36,7 @@ endef
 define run_layout_script
 	$(PNR_EXE) -exit -no_init $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
+
+# The tree builder's bound on skew, from the flow's CTS_MAX_SKEW. The doubled $
+# passes the reference on, so that the flow's own make fills it in from config.mk.
+export CTS_SKEW_ARGS = -max_skew $$(CTS_MAX_SKEW)
