@@ -55,5 +55,42 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
+# clock tree
+# One tree from core_clk in LVT buffers, with clock wires estimated on M5
+# (cts.tcl). The skew bound keeps every port register within 5% of the period
+# of the mean arrival; tools/tools.mk turns it into the tree builder's option.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CTS_SKEW_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# The macros' clock pins hang on taps that lead the registers feeding them by
+# the 50 ps input hold and the 8 ps hold uncertainty, rounded up, at the fast corner.
+export MACRO_CLOCK_LEAD = 60
+export MACRO_TAP_REACH = 60
+
+# Timing is repaired in post_cts.tcl, once the constraints are read again behind the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# global route
+# The platform's adjustment of 0.25 on M2 to M7 and clock layers M4 to M7 stand,
+# as in the congestion trial. The route stops on overflow, and route.tcl gives
+# spare slack back for leakage.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# detailed route and fill
+# Fill cells only: decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# ECO on the routed design, in the step that would add metal fill, which the
+# flow leaves out. Its repairs are routed and filled again in the same session.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

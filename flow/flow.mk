@@ -44,6 +44,7 @@ export SBVH_REPORTS := $(REPORTS)
 export SBVH_FLOORPLAN_SIZE := $(FLOORPLAN_SIZE)
 export SBVH_RTL_FILES := $(RTL_FILES)
 export SBVH_SYNTH_ODB := $(RESULTS)/1_synth.odb
+export SBVH_SDC := $(FLOW_SDC)
 export MACRO_ARRANGEMENT
 
 # The flow's own make, with synthesis kept out: -o marks the netlist and its
@@ -56,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_HOOKS := $(addprefix $(REPO)/flow/,config.mk dont_use.tcl scan_swap.tcl macro_row.tcl macro_place.tcl pins.tcl pdn.tcl)
 PLACE_HOOKS := $(addprefix $(REPO)/flow/,config.mk scan_stitch.tcl scan_enable_tree.tcl report_place.tcl)
 
-.PHONY: synth floorplan place congestion check_floorplan
+.PHONY: synth floorplan place congestion check_floorplan cts route eco final pictures views
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -103,3 +104,114 @@ CHECK_DB ?= $(RESULTS)/3_place.odb
 check_floorplan: $(CHECK_DB)
 	CHECK_DB=$< $(PNR_EXE) -exit -no_init $(REPO)/scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v "^read \|^generated-by" $(REPORTS)/check_floorplan.log; exit $$status
+
+# clock tree, macro clock taps and timing repair behind the tree
+cts: $(RESULTS)/4_cts.odb
+
+CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl report_stage.tcl)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC)
+	$(ORFS) do-cts
+
+# global route and repair on its wires; it stops on overflow
+route: $(RESULTS)/5_route.odb
+
+ROUTE_HOOKS := $(addprefix $(REPO)/flow/,config.mk route.tcl report_stage.tcl)
+
+# On overflow the stage stops and leaves the congestion picture.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(ORFS) do-5_1_grt || { $(draw_congestion); exit 1; }
+
+# antenna repair, detailed route and fill cells; the router's violation count ends the log
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E "Number of violations|violations left" $(FLOW_BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)/5_2_route.log | tail -1
+
+# ECO on the routed design for the last violations, on parasitics extracted apart
+eco: $(RESULTS)/6_1_fill.odb
+
+SBVH_RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+export SBVH_RCX_RULES
+export SBVH_ROUTE_SPEF := $(RESULTS)/5_route.spef
+
+$(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(REPO)/flow/extract.tcl
+	SBVH_EXTRACT_DB=$< SBVH_EXTRACT_SPEF=$@ $(call run_layout_script,$(REPO)/flow/extract.tcl,$(REPORTS)/5_route_extract.log)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/flow/eco.tcl $(REPO)/flow/report_stage.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+
+# final database, DEF, netlist and parasitics, GDS merged with the kit's cells,
+# and the files where sign-off reads them
+FINAL_DIR := $(FLOW_BUILD)/results
+
+final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/synth.v pictures
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(REPO)/flow/final.tcl $(REPO)/flow/layer_rc.tcl
+	$(ORFS) do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(FINAL_DIR)/final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/final.v: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.v $@
+
+$(FINAL_DIR)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(FINAL_DIR)/synth.v: $(RESULTS)/1_2_yosys.v
+	cp $< $@
+
+# pictures for the documents, drawn by OpenROAD from DEF files
+PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach m,$(MACRO_MASTERS),$(ASAP7_LEF)/$(m).lef)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen SBVH_PICTURE_LEFS="$(PICTURE_LEFS)" \
+              SBVH_PICTURE_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
+              openroad -no_init -exit $(REPO)/flow/picture.tcl
+
+# Fewer colours keep each picture small enough to commit.
+shrink_picture = magick $(1) -colors 48 $(1)
+
+pictures: $(REPO)/doc/layout.png $(REPO)/doc/congestion.png
+
+draw_congestion = SBVH_PICTURE=congestion SBVH_PICTURE_DEF=$(RESULTS)/5_1_grt.def \
+  SBVH_PICTURE_FILE=$(REPO)/doc/congestion.png $(PICTURE_RUN) > $(REPORTS)/congestion_picture.log 2>&1 \
+  && $(call shrink_picture,$(REPO)/doc/congestion.png) && ls -l $(REPO)/doc/congestion.png
+
+$(REPO)/doc/layout.png: $(FINAL_DIR)/final.def $(REPO)/flow/picture.tcl
+	SBVH_PICTURE=layout SBVH_PICTURE_DEF=$< SBVH_PICTURE_FILE=$@ $(PICTURE_RUN) > $(REPORTS)/layout_picture.log 2>&1
+	$(call shrink_picture,$@)
+	ls -l $@
+
+$(REPO)/doc/congestion.png: $(RESULTS)/5_1_grt.odb $(REPO)/flow/picture.tcl
+	$(draw_congestion)
+
+# hand-off views, one session a corner
+VIEWS_DIR ?= $(REPO)/build/views
+VIEW_SDC := $(FLOW_BUILD)/views/func_views.sdc
+VIEW_LIBS_slow := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                  $(foreach m,$(MACRO_MASTERS),$(ASAP7_LIB)/$(m).lib)
+VIEW_LIBS_fast := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
+                  $(foreach m,$(MACRO_MASTERS),$(ASAP7_LIB)/$(m).lib)
+
+views: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_DIR)/$(DESIGN).gds
+
+# The constraints lose their set_driving_cell lines, which the model would count into every arc.
+$(VIEW_SDC): $(FLOW_SDC)
+	mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(VIEW_SDC) $(REPO)/flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	SBVH_VIEW_CORNER=$* SBVH_VIEW_LIBS="$(VIEW_LIBS_$*)" SBVH_VIEW_SDC=$(VIEW_SDC) SBVH_VIEWS_DIR=$(VIEWS_DIR) \
+	SBVH_DESIGN=$(DESIGN) SBVH_FINAL_DB=$< \
+	  $(call run_layout_script,$(REPO)/flow/views.tcl,$(FLOW_BUILD)/views/views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# equivalence of the final netlist with the RTL
+include $(REPO)/tools/eqcheck.mk

@@ -68,27 +68,36 @@ proc macro_row_plan {} {
   set plan {}
   set ::macro_channels {}
   set x $core_lx
+  set east $core_lx
   set previous ""
   set previous_top 0.0
   foreach column $columns {
     lassign $column insts orient
-    set west $x
+    # Back-to-back columns stand a site apart, which keeps their M4 obstructions
+    # at spacing; the macros' widths are no whole number of sites.
     if {$previous eq "MY" && $orient eq "R0"} {
-      set x [expr {$x + $channel}]
+      set x [expr {$east + $channel}]
+    } elseif {$previous ne ""} {
+      set x [expr {$east + $site}]
     }
-    set x [expr {round($x / $site) * $site}]
+    set x [expr {ceil($x / $site - 1e-6) * $site}]
     set y $core_ly
     set width 0.0
+    # Stacked macros stand a row apart, because the router can't reach pins
+    # at the seam of two abutting macros.
     foreach inst $insts {
       set master [$inst getMaster]
+      if {$y > $core_ly} {
+        set y [expr {$y + $row_height}]
+      }
       lappend plan [list $inst $orient $x $y]
       set y [expr {$y + double([$master getHeight]) / $dbu}]
       set width [expr {max($width, double([$master getWidth]) / $dbu)}]
     }
     if {$previous eq "MY" && $orient eq "R0"} {
-      lappend ::macro_channels [list $west $x $core_ly [expr {max($y, $previous_top)}] north]
+      lappend ::macro_channels [list $east $x $core_ly [expr {max($y, $previous_top)}] north]
     }
-    set x [expr {$x + $width}]
+    set east [expr {$x + $width}]
     set previous $orient
     set previous_top $y
   }
