@@ -214,4 +214,4 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds
 	cp $< $@
 
 # equivalence of the final netlist with the RTL
-include $(REPO)/tools/eqcheck.mk
+include $(REPO)/tools/equivalence.mk

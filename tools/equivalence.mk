@@ -12,9 +12,9 @@ EQ_LIB_LIST = $(subst $(eq_space),$(eq_comma) ,$(strip $(foreach lib,$(EQ_CELL_L
 eq_comma := ,
 eq_space := $(subst ,, )
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 # Reference: the RTL as word-level cells, macros as cells of their Liberty files, scan outputs off.
 $(EQ_INPUTS)/reference.v: $(RTL_FILES)
@@ -33,7 +33,7 @@ $(EQ_INPUTS)/netlist.v: $(EQ_NETLIST_DB) $(REPO)/tools/eqcheck_netlist.tcl
 # reference has x values (findings.txt), which the netlist may fill either way.
 # Both resets are named and held through the synchronizers and the units' reset
 # flops, so that the proof starts from the state that the RTL's reset gives.
-$(EQ_DIR)/job.yaml: $(REPO)/tools/eqcheck.mk
+$(EQ_DIR)/job.yaml: $(REPO)/tools/equivalence.mk
 	mkdir -p $(EQ_DIR)
 	echo "input_paths:" > $@
 	echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" >> $@
