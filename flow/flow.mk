@@ -144,7 +144,7 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/
 # and the files where sign-off reads them
 FINAL_DIR := $(FLOW_BUILD)/results
 
-final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/synth.v pictures
+final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/synth.v
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(REPO)/flow/final.tcl $(REPO)/flow/layer_rc.tcl
 	$(ORFS) do-6_final.sdc do-6_report
