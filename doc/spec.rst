@@ -515,23 +515,39 @@ to 6.
 Size
 ----
 
-``LANES`` sets the number of clip lanes (1 to 6). The unit estimates below
-are replaced by the counts of the first synthesis, in the run records.
+``LANES`` sets the number of clip lanes (1 to 6). The plan's unit estimates
+summed to about 124,000 cells at ``LANES`` = 4 and aimed at 85,000 after
+sizing. The first synthesis gave 293,937 cells at ``LANES`` = 4, so
+``LANES`` is 1, the least the range allows. Two changes of the arithmetic
+and of where values are computed (the SAH in a log domain, and partition
+working from records that setup writes) then brought the block to the
+counts below, with no function cut.
 
-============== ===================================== ==================
-Unit           Function                              Estimate
-============== ===================================== ==================
-cmd_if, res_if port flops, packets, configuration      3,000
-node_ctrl      node sequencing, status, budget         2,000
-axi_rd, axi_wr port flops, skid and elastic buffers    7,000
-fetch          list reads, gathers, credits            4,000
-setup          grid, conversion, bins, plane records   10,000
-plane_dispatch plane queue, triangle store             3,000
-clip_lane      clip against one plane per cycle        5,000 each
-bin_file       24 bins, pre-merge, combine             22,000 + 5,000 per lane
-sah_eval       sweeps, areas, costs, rules             18,000
-partition      classify, re-clip, unsplit, FP32        12,000
-============== ===================================== ==================
+============== ======================================= ========== ==========
+Unit           Function                                Plan       Synthesis
+============== ======================================= ========== ==========
+sah_eval       sweeps, 36 log areas, costs, rules      18,000     46,331
+partition      classify, re-clip, unsplit, FP32        12,000     33,871
+bin_file       24 bins, pre-merge, combine (1 lane)    27,000     29,611
+fetch          list reads, gathers, credits            4,000      17,640
+setup          grid, conversion, records               10,000     10,946
+clip_lane      one lane                                5,000      10,258
+axi_rd, axi_wr port flops, skid and elastic buffers    7,000      9,630
+cmd_if, res_if port flops, packets, configuration      3,000      3,998
+node_ctrl      node sequencing, status, budget         2,000      4,015
+plane_dispatch plane queue, triangle store             3,000      3,644
+other          buffers, reset flops, top               none       6,949
+total                                                  91,000     176,893
+============== ======================================= ========== ==========
+
+The synthesis column is run 006 (``LANES`` = 1). The planned size is
+therefore corrected to about 177,000 cells, because the function that the
+hand-off sheet asks for does not fit 85,000 at the rates and the 16-cycle
+decision bound that it sets. The SAH evaluator must take one axis per cycle
+and so needs 36 area units, fetch needs a 48-entry gather queue to keep R at
+full rate across 40 cycles of latency, and partition keeps its re-clip and
+FP32 conversion for one child reference per cycle. This size is above the
+110,000 cells that the sign-off machine fits in one level, which is open.
 
 Port budgets
 ------------

@@ -46,3 +46,12 @@ that stopped before a stage are left blank.
      - 0 (trial global route)
      -
      - 244,868 placed; 31,935 cells + 15,050 macros
+   * - 006
+     - placement, log SAH and records, ``LANES`` = 1
+     - 1cfff77
+     - -32.4
+     - -73.5
+     - 0.5 (before the tree)
+     -
+     -
+     - 176,893 synthesized; 40,341 incl. macros
