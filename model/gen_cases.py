@@ -477,6 +477,14 @@ def edges_case(lanes):
     same = quiet_triangle(frame, rng)
     case.node(frame, [dict(same) for _ in range(20)], "no split, identical references")
 
+    # cells of unequal size: y cells are 1/1024 of x and z cells, and x or z plane 2 wins
+    tiles = []
+    for low, high in ((Fraction(0), Fraction(1, 64)), (Fraction(63, 64), Fraction(1))):
+        for x in range(0, 1024, 128):
+            for z in range(0, 1024, 128):
+                tiles.append(real_triangle([(x, low, z), (x + 128, high, z), (x, low, z + 128)]))
+    case.node(Frame((0, 0, 0), (1024, 1, 1024)), tiles, "unequal cells, two layers of tiles")
+
     results = case.run()
     node = results[inside]
     assert node.budget_in == 0 and not node.decision.spatial
