@@ -88,7 +88,10 @@
       "+test=stall",
       "+test=reset",
       "+test=errors",
-      "+test=edges"
+      "+test=edges",
+      "+test=edges +case=sweep",
+      "+test=edges +case=budget",
+      "+test=edges +case=counts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import itertools
 import os
 import random
 import shutil
@@ -497,6 +498,895 @@ def edges_case(lanes):
     return case
 
 
+# ---------------------------------------------------------------- sweep geometry
+
+FULL_BUDGET = (1 << 24) - 1
+REGIONS = ("unit", "tiny", "huge", "negative", "far", "denormal", "flat", "across")
+
+
+def frame_top(frame):
+    """Highest grid value of the node on each axis."""
+    return [m.clamp(m.to_grid(frame.node_max[a], frame.grid[a], True) - frame.grid[a].origin,
+                    0, m.GRID_MAX) for a in range(3)]
+
+
+class PatternFrame(Frame):
+    """A node given by FP32 patterns, with points in grid units."""
+
+    def __init__(self, node_min, node_max):
+        self.node_min = tuple(node_min)
+        self.node_max = tuple(node_max)
+        self.grid = m.grid(self.node_min, self.node_max)
+
+
+def random_value(rng, low_exponent, high_exponent):
+    mantissa = (1 << 23) | rng.getrandbits(23)
+    return Fraction(mantissa, 1 << 23) * TWO ** rng.randint(low_exponent, high_exponent)
+
+
+def signed(rng, value):
+    return value if rng.random() < 0.5 else -value
+
+
+def region_bounds(rng, region):
+    """FP32 minimum and maximum of one node axis in a grid region."""
+    if region == "unit":
+        low = signed(rng, random_value(rng, -3, 3))
+        high = low + random_value(rng, -3, 4)
+    elif region == "tiny":
+        low = signed(rng, random_value(rng, -120, -100))
+        high = low + random_value(rng, -121, -99)
+    elif region == "huge":
+        low = signed(rng, random_value(rng, 96, 120))
+        high = low + random_value(rng, 96, 121)
+    elif region == "negative":
+        high = -random_value(rng, -2, 6)
+        low = high - random_value(rng, -3, 6)
+    elif region == "far":
+        low = signed(rng, random_value(rng, 20, 40))
+        high = low + abs(low) * TWO ** -rng.randint(3, 9)
+    elif region == "denormal":
+        low = Fraction(rng.randrange(-(1 << 22), 1 << 22)) * TWO ** -149
+        high = low + Fraction(rng.randrange(1 << 12, 1 << 23)) * TWO ** -149
+    elif region == "flat":
+        low = high = rng.choice((Fraction(0), signed(rng, random_value(rng, -60, 60))))
+    else:
+        low = -random_value(rng, -4, 4)
+        high = random_value(rng, -4, 4)
+    return fp(low), fp(high, True)
+
+
+def region_frame(regions, rng):
+    bounds = [region_bounds(rng, region) for region in regions]
+    return PatternFrame([b[0] for b in bounds], [b[1] for b in bounds])
+
+
+def random_full_frame(rng, cube=False):
+    size = rng.randint(-12, 12)
+    lows = [rng.randint(-8, 8) * TWO ** size for _ in range(3)]
+    if cube:
+        lows = [lows[0]] * 3
+    return full_frame(lows, size)
+
+
+def integer_triangle(frame, points):
+    return triangle_at(frame, [[Fraction(c) for c in p] for p in points])
+
+
+def span_triangle(frame, rng, axis, start, end, low, high):
+    """Thin triangle from start to end on one axis, inside [low, high] on the others."""
+    points = [[None] * 3 for _ in range(3)]
+    for a in range(3):
+        if a == axis:
+            middle = start + (end - start) * Fraction(rng.randrange(0, 1025), 1024)
+            points[0][a], points[1][a], points[2][a] = Fraction(start), Fraction(end), middle
+            continue
+        base = low[a] + (high[a] - low[a]) * Fraction(rng.randrange(0, 1025), 1024)
+        spread = rng.choice((0, 40, 400, 3000))
+        for v in range(3):
+            offset = Fraction(rng.randrange(-spread * 16, spread * 16 + 1), 16)
+            points[v][a] = min(max(base + offset, Fraction(low[a])), Fraction(high[a]))
+    order = rng.sample(range(3), 3)
+    return triangle_at(frame, [points[v] for v in order])
+
+
+def target_refs(frame, rng, axis, plane, spatial, count):
+    """References laid out so that one axis, plane and split kind should win."""
+    top = frame_top(frame)
+    low = [0, 0, 0]
+    high = list(top)
+    tube = rng.random() < 0.8
+    for a in range(3):
+        if a != axis and top[a] > 0:
+            if tube:
+                width = rng.randint(top[a] // 64, top[a] // 12)
+            else:
+                width = rng.randint(top[a] // 8, top[a])
+            low[a] = rng.randint(0, top[a] - width)
+            high[a] = low[a] + width
+    margin = rng.choice((16, 64, 600))
+    left_bin = rng.randint(0, plane - 1)
+    right_bin = rng.randint(plane, (top[axis] - 2 * margin) >> 13)
+    if rng.random() < 0.7:
+        left_bin = plane - 1
+        right_bin = plane
+    left_low, left_high = list(low), list(high)
+    right_low, right_high = list(low), list(high)
+    left_low[axis] = 8192 * left_bin + margin
+    left_high[axis] = 8192 * plane - margin
+    right_low[axis] = 8192 * plane + margin
+    right_high[axis] = min(8192 * (right_bin + 1) - margin, top[axis])
+    size = rng.choice((30, 300, 3000))
+
+    longs = rng.randint(1, max(1, count // 4)) if spatial else 0
+    straddlers = rng.randint(0, 2) if spatial else 0
+    rest = max(2, count - longs - straddlers)
+    left_count = rng.randint(1, rest - 1)
+    refs = [box_triangle(frame, rng, left_low, left_high, size) for _ in range(left_count)]
+    refs += [box_triangle(frame, rng, right_low, right_high, size)
+             for _ in range(rest - left_count)]
+
+    # keep a reference on each side next to the plane, so no other plane ties
+    for side, (side_low, side_high) in enumerate(((left_low, left_high), (right_low, right_high))):
+        near_low, near_high = list(side_low), list(side_high)
+        if side == 0:
+            near_low[axis] = max(near_low[axis], near_high[axis] - 2000)
+        else:
+            near_high[axis] = min(near_high[axis], near_low[axis] + 2000)
+        refs[0 if side == 0 else -1] = box_triangle(frame, rng, near_low, near_high, size)
+    for _ in range(longs):
+        refs.append(span_triangle(frame, rng, axis, left_low[axis], right_high[axis], low, high))
+    for _ in range(straddlers):
+        width = rng.choice((100, 1000, 4000))
+        near_low, near_high = list(low), list(high)
+        near_low[axis] = max(0, 8192 * plane - width)
+        near_high[axis] = min(top[axis], 8192 * plane + width)
+        refs.append(box_triangle(frame, rng, near_low, near_high, width))
+    rng.shuffle(refs)
+    return refs
+
+
+def rotate(ref):
+    """The reference with its axes turned, x to y, y to z and z to x."""
+    def turn(values):
+        return (values[2], values[0], values[1])
+    return make_reference([turn(v) for v in ref["vertices"]], turn(ref["bmin"]),
+                          turn(ref["bmax"]))
+
+
+def symmetric_refs(frame, rng, count):
+    """References in three turned copies, so that every axis gives the same bins."""
+    top = frame_top(frame)
+    base = []
+    for _ in range(max(1, count // 3)):
+        size = rng.choice((100, 1500, 9000))
+        base.append(box_triangle(frame, rng, [0, 0, 0], top, size))
+    once = [rotate(r) for r in base]
+    return base + once + [rotate(r) for r in once]
+
+
+def mirrored_refs(frame, rng, axis, count):
+    """References mirrored on one axis at integer grid points, so object planes k and 8 - k tie."""
+    refs = []
+    for _ in range(max(1, count // 2)):
+        size = rng.choice((64, 700, 5000))
+        center = [rng.randrange(size, 65535 - size) for _ in range(3)]
+        points = [[center[a] + rng.randrange(-size, size + 1) for a in range(3)] for _ in range(3)]
+        values = [p[axis] for p in points]
+        if (min(values) + max(values)) % 2:
+            top = values.index(max(values))
+            points[top][axis] += -1 if points[top][axis] == 65535 else 1
+        mirror = [list(p) for p in points]
+        for p in mirror:
+            p[axis] = 65535 - p[axis]
+        refs += [integer_triangle(frame, points), integer_triangle(frame, mirror)]
+    rng.shuffle(refs)
+    return refs
+
+
+def wide_reference(frame, rng, axis):
+    """Triangle with one vertex far outside the node on one axis, bounded by its part inside."""
+    top = frame_top(frame)
+    node_low = [frame.value(a, 0) for a in range(3)]
+    node_high = [frame.value(a, top[a]) for a in range(3)]
+    while True:
+        points = [[Fraction(rng.randrange(0, top[a] + 1)) for a in range(3)] for _ in range(3)]
+        points[0][axis] = Fraction(rng.choice((-1, 1)) * rng.randrange(140000, 400000))
+        ref = triangle_at(frame, points)
+        triangle = [[m.fp32_value(c) for c in v] for v in ref["vertices"]]
+        part = exact_part(triangle, node_low, node_high)
+        if part is None:
+            continue
+        bmin = tuple(fp(part[0][a]) for a in range(3))
+        bmax = tuple(fp(part[1][a], True) for a in range(3))
+        return make_reference(ref["vertices"], bmin, bmax)
+
+
+def slab_pair(frame, rng, axis, plane, box_axis, side, high_end, order, low, high):
+    """Triangle across a plane with two vertices in one slab, one of them at an end of box_axis.
+
+    The piece of that slab takes its bound on box_axis from that vertex.
+    order gives the vertex numbers of the end vertex, the other one in the
+    slab and the one across the plane.
+    """
+    p = 8192 * plane
+    sign = -1 if side == 0 else 1
+
+    def point(near, far):
+        q = [Fraction(rng.randint(low[a], high[a])) for a in range(3)]
+        q[axis] = Fraction(p + sign * rng.randint(near, far))
+        return q
+    extreme = point(8180, 8191) if box_axis == axis else point(4000, 8000)
+    other = point(200, 3000)
+    opposite = point(-3000, -200)
+    if box_axis != axis:
+        reach = rng.randint(2000, 12000)
+        extreme[box_axis] = Fraction(min(max(high[box_axis] + reach if high_end
+                                             else low[box_axis] - reach, 0), 65535))
+    points = [None] * 3
+    for number, point in zip(order, (extreme, other, opposite)):
+        points[number] = point
+    return triangle_at(frame, points)
+
+
+def far_reference(frame, rng, axis, kind):
+    """Reference that reaches a huge value or an Inf below the node, above it, or both.
+
+    Such values saturate the grid conversion, and the origin's subtraction
+    then leaves the 42-bit range on the side away from the origin's sign.
+    """
+    top = frame_top(frame)
+    exponent = frame.grid[axis].exponent
+
+    def huge():
+        if rng.random() < 0.3:
+            return m.FP32_PLUS_INF
+        return fp(random_value(rng, min(126, exponent + 42), min(127, exponent + 60)))
+
+    points = [[frame.bits(a, rng.randrange(0, top[a] + 1)) for a in range(3)] for _ in range(3)]
+    if kind == "below":
+        for p in points:
+            p[axis] = huge() ^ 0x80000000
+    elif kind == "above":
+        for p in points:
+            p[axis] = huge()
+    else:
+        points[1][axis] = huge() ^ 0x80000000
+        points[2][axis] = huge()
+    return make_reference(points)
+
+
+# ---------------------------------------------------------------- sweep tuning
+
+def node_bins(frame, refs):
+    """Converted references, and the bins with the node's area scale."""
+    convs = [m.convert_reference(r["bmin"], r["bmax"], r["vertices"], frame.grid) for r in refs]
+    return convs, (m.bins_of_node(convs), m.axis_scale(frame.grid))
+
+
+def decide(binned, cfg):
+    bins, scale = binned
+    return m.sah_decide(bins, cfg, cfg.dup_budget, scale)
+
+
+# the least 16-bit value of each log step, since costs enter the rules as logs
+LOG_STEPS = [v for v in range(1, 1 << 16) if m.lg(v) != m.lg(v - 1)]
+
+
+def last_true(test):
+    """Largest 16-bit value for which a test that turns false once still holds, or None."""
+    if not test(0) or test(0xFFFF):
+        return None
+    if not test(1):
+        return 0
+    low, high = 0, len(LOG_STEPS)
+    while high - low > 1:
+        middle = (low + high) // 2
+        if test(LOG_STEPS[middle]):
+            low = middle
+        else:
+            high = middle
+    return LOG_STEPS[high] - 1
+
+
+def leaf_edge(binned, cfg, split):
+    """Traversal cost at the leaf edge: the largest that splits, or the smallest that does not."""
+    edge = last_true(lambda trav: decide(binned, cfg._replace(trav_cost=trav)).status
+                     != m.ST_LEAF)
+    if edge is None:
+        return None
+    return edge if split else edge + 1
+
+
+def overlap_edge(binned, cfg):
+    """Largest threshold at which the best object split's overlap still allows a spatial split."""
+    return last_true(lambda threshold: decide(
+        binned, cfg._replace(overlap_threshold=threshold)).notes["rules"].get("overlap", False))
+
+
+def spatial_duplicates(notes):
+    best = notes["best_spatial"]
+    return best.left_count + best.right_count - notes["N"]
+
+
+def spatial_cheaper(notes):
+    spatial = notes["best_spatial"]
+    best_object = notes["best_object"]
+    return spatial is not None and (best_object is None or spatial.cost < best_object.cost)
+
+
+def tune(binned, rng, mode):
+    """Configuration that puts the node on the edge of the rules that the mode names.
+
+    edge: the spatial split (when cheaper) passes the overlap and budget rules
+    by the least margin, and the split passes the leaf rule by the least margin.
+    overlap, budget: that one rule fails by the least margin.
+    leaf: the split fails the leaf rule by the least margin.
+    free: random costs below the leaf edge.
+    """
+    isect = rng.choice((256, 256, rng.randint(1, 0xFFFF), 1 << rng.randint(0, 15)))
+    cfg = m.Config(256, isect, rng.randrange(1 << 16), rng.randrange(1 << 24))
+    notes = decide(binned, cfg._replace(overlap_threshold=0, dup_budget=FULL_BUDGET)).notes
+    if spatial_cheaper(notes):
+        duplicates = spatial_duplicates(notes)
+        edge = overlap_edge(binned, cfg) if notes["best_object"] is not None else None
+        threshold = 0 if edge is None else edge
+        budget = duplicates
+        if mode == "overlap" and edge is not None:
+            threshold = edge + 1
+        if mode == "budget" and duplicates > 0:
+            budget = duplicates - 1
+        if mode == "free":
+            threshold = rng.randint(0, threshold)
+            budget = rng.randint(budget, FULL_BUDGET)
+        cfg = cfg._replace(overlap_threshold=threshold, dup_budget=budget)
+    trav = leaf_edge(binned, cfg, mode != "leaf")
+    if trav is not None:
+        cfg = cfg._replace(trav_cost=rng.randint(0, trav) if mode == "free" else trav)
+    return cfg
+
+
+def winner(decision):
+    notes = decision.notes
+    return notes.get("chosen") if notes else None
+
+
+def hits_target(binned, axis, plane, spatial):
+    notes = decide(binned, m.Config(256, 256, 0, FULL_BUDGET)).notes
+    if spatial:
+        best = notes["best_spatial"]
+        return (best is not None and spatial_cheaper(notes)
+                and (best.axis, best.plane) == (axis, plane)
+                and (notes["best_object"] is None or notes["V"] is not None))
+    best = notes["best_object"]
+    return best is not None and (best.axis, best.plane) == (axis, plane)
+
+
+# ---------------------------------------------------------------- sweep coverage
+
+def ties(decision):
+    """Kinds of exact cost ties among the best candidates of a node."""
+    notes = decision.notes
+    found = set()
+    if notes is None:
+        return found
+    for kind in (False, True):
+        best = notes["best_spatial" if kind else "best_object"]
+        if best is None:
+            continue
+        equal = [c for c in notes["candidates"]
+                 if c.valid and c.spatial == kind and c.cost == best.cost]
+        if len({c.axis for c in equal}) > 1:
+            found.add("axes")
+        if any(c.axis == e.axis and c.plane != e.plane for c in equal for e in equal):
+            found.add("planes")
+    if notes["best_object"] and notes["best_spatial"] and \
+            notes["best_object"].cost == notes["best_spatial"].cost:
+        found.add("object and spatial")
+    return found
+
+
+def grid_regions(desc, node_grid):
+    """Grid regions that each axis of a node falls in."""
+    found = []
+    for a in range(3):
+        low, high = desc.node_min[a], desc.node_max[a]
+        g = node_grid[a]
+        if m.fp32_value(low) == m.fp32_value(high):
+            found.append((a, "zero width"))
+        if g.exponent < -100:
+            found.append((a, "tiny"))
+        if g.exponent > 60:
+            found.append((a, "huge"))
+        if m.fp32_value(high) < 0:
+            found.append((a, "negative"))
+        if m.fp32_value(low) < 0 < m.fp32_value(high):
+            found.append((a, "across zero"))
+        if abs(g.origin) >= 1 << 24:
+            found.append((a, "far from the origin"))
+        if any(v & 0x7FFFFFFF and not (v >> 23) & 0xFF for v in (low, high)):
+            found.append((a, "denormal"))
+    return found
+
+
+def saturation(result):
+    """Bound and vertex values whose grid value less the origin leaves the 42-bit range."""
+    found = set()
+    for ref in result.refs:
+        for a in range(3):
+            g = result.node_grid[a]
+            values = [("minimum", ref.bmin[a], False), ("maximum", ref.bmax[a], True)]
+            values += [("vertex", v[a], False) for v in ref.vertices]
+            for name, bits, up in values:
+                q = m.to_grid(bits, g, up) - g.origin
+                if q < m.SAT_MIN:
+                    found.add((name, "low"))
+                if q > m.SAT_MAX:
+                    found.add((name, "high"))
+    return found
+
+
+def sweep_coverage(results):
+    """Items of the sweep's list and the nodes that reach each."""
+    items = {}
+
+    def hit(name, node):
+        items.setdefault(name, []).append(node)
+
+    bits = {}
+    previous = None
+    for n, result in enumerate(results):
+        desc = result.desc
+        if result.node_grid is None:
+            continue
+        for side, values in (("min", desc.node_min), ("max", desc.node_max)):
+            for a in range(3):
+                for b in range(32):
+                    bits.setdefault((side, a, b), set()).add((values[a] >> b) & 1)
+        d = result.decision
+        chosen = winner(d)
+        if result.status == m.ST_OK:
+            kind = "spatial" if d.spatial else "object"
+            hit("winner %s%d %s" % ("xyz"[d.axis], d.plane, kind), n)
+        if chosen is not None and chosen.spatial and d.notes["best_object"] is None:
+            hit("spatial split with no valid object candidate", n)
+        for kind in ties(d):
+            hit("tie between %s" % kind, n)
+
+        # rules at their edges
+        cfg = result.cfg
+        binned = (result.bins, m.axis_scale(result.node_grid))
+        if result.status in (m.ST_OK, m.ST_LEAF):
+            step = leaf_edge(binned, cfg._replace(dup_budget=result.budget_in), True)
+            if step is not None and cfg.trav_cost == step:
+                hit("leaf rule: last traversal cost that splits", n)
+            if step is not None and cfg.trav_cost == step + 1:
+                hit("leaf rule: first traversal cost that gives a leaf", n)
+        if previous is not None and (previous == m.ST_NO_SPLIT) != (result.status == m.ST_NO_SPLIT):
+            hit("NO_SPLIT %s" % ("left" if previous == m.ST_NO_SPLIT else "entered"), n)
+        if previous is not None and (previous == m.ST_LEAF) != (result.status == m.ST_LEAF):
+            hit("LEAF %s" % ("left" if previous == m.ST_LEAF else "entered"), n)
+        previous = result.status
+        notes = d.notes
+        rules = notes["rules"]
+        if rules and rules["cheaper"] and rules["counts"]:
+            threshold = cfg.overlap_threshold
+            budget = cfg._replace(dup_budget=result.budget_in)
+            if notes["best_object"] is not None and rules["budget"]:
+                edge = overlap_edge(binned, budget)
+                if edge is not None and threshold == edge:
+                    hit("overlap rule: last threshold that allows the spatial split", n)
+                if edge is not None and threshold == edge + 1:
+                    hit("overlap rule: first threshold that refuses it", n)
+            duplicates = spatial_duplicates(notes)
+            if rules["overlap"] and duplicates == result.budget_in and duplicates > 0:
+                hit("budget rule: duplicates exactly fit", n)
+            if rules["overlap"] and duplicates == result.budget_in + 1:
+                hit("budget rule: one duplicate over", n)
+
+        # configuration and grid
+        if n > 0 and results[n - 1].cfg[:2] != cfg[:2]:
+            hit("costs changed by a configuration beat", n)
+        for a, region in grid_regions(desc, result.node_grid):
+            hit("grid %s on %s" % (region, "xyz"[a]), n)
+
+        # references
+        for conv in result.convs:
+            for a in range(3):
+                ax = conv.axes[a]
+                hit("%d planes straddled on %s" % (ax.exit - ax.entry, "xyz"[a]), n)
+                if conv.wide and any(not m.VQ_MIN <= conv.vq[v][a] <= m.VQ_MAX for v in range(3)):
+                    hit("wide triangle on %s" % "xyz"[a], n)
+                if ax.low_cut and ax.exit > ax.entry and not conv.wide:
+                    hit("low cut face on %s" % "xyz"[a], n)
+                if ax.high_cut and ax.exit > ax.entry and not conv.wide:
+                    hit("high cut face on %s" % "xyz"[a], n)
+        for name, side in saturation(result):
+            hit("grid saturation, %s %s" % (side, name), n)
+        if result.partition is not None:
+            for child in result.partition.left + result.partition.right:
+                hit("straddler %s" % child.how, n)
+    toggled = sum(1 for seen in bits.values() if len(seen) == 2)
+    return items, toggled
+
+
+SWEEP_REQUIRED = (
+    ["winner %s%d %s" % (a, p, k) for a in "xyz" for p in range(1, 8)
+     for k in ("object", "spatial")]
+    + ["tie between %s" % k for k in ("axes", "planes", "object and spatial")]
+    + ["spatial split with no valid object candidate",
+       "leaf rule: last traversal cost that splits",
+       "leaf rule: first traversal cost that gives a leaf",
+       "NO_SPLIT entered", "NO_SPLIT left", "LEAF entered", "LEAF left",
+       "overlap rule: last threshold that allows the spatial split",
+       "overlap rule: first threshold that refuses it",
+       "budget rule: duplicates exactly fit", "budget rule: one duplicate over",
+       "costs changed by a configuration beat"]
+    + ["grid %s on %s" % (r, a) for a in "xyz" for r in
+       ("zero width", "tiny", "huge", "negative", "across zero", "far from the origin", "denormal")]
+    + ["%d planes straddled on %s" % (p, a) for a in "xyz" for p in range(8)]
+    + ["%s on %s" % (k, a) for a in "xyz"
+       for k in ("wide triangle", "low cut face", "high cut face")]
+    + ["grid saturation, %s %s" % (s, n) for n in ("minimum", "maximum", "vertex")
+       for s in ("low", "high")]
+    + ["straddler %s" % h for h in ("whole", "moved", "split")]
+)
+
+
+# ---------------------------------------------------------------- sweep and budget cases
+
+def quiet_refs(frame, rng, count, bins):
+    return [quiet_triangle(frame, rng, bins) for _ in range(count)]
+
+
+def spatial_only_refs(frame, rng, count):
+    """Every centroid in one bin, and one long triangle across it on one axis."""
+    axis = rng.randrange(3)
+    bins = [rng.randint(1, 6) for _ in range(3)]
+    refs = quiet_refs(frame, rng, count - 1, bins)
+    reach = rng.randint(8192, 8192 * min(bins[axis], 7 - bins[axis]) + 3000)
+    middle = 8192 * bins[axis] + 4096
+    low = [8192 * b + 512 for b in bins]
+    high = [8192 * b + 7680 for b in bins]
+    refs.append(span_triangle(frame, rng, axis, middle - reach, middle + reach, low, high))
+    rng.shuffle(refs)
+    return refs
+
+
+def sweep_case(lanes):
+    case = Case("sweep", 5, lanes, 5000 + lanes)
+    rng = case.rng
+    modes = ("edge", "edge", "overlap", "budget", "leaf", "free")
+
+    def add(frame, refs, label, mode=None, inside=False):
+        _, binned = node_bins(frame, refs)
+        cfg = tune(binned, rng, mode or rng.choice(modes))
+        if not inside:
+            case.config(*cfg)
+        case.node(frame, refs, label, tag=rng.getrandbits(24))
+        if inside:
+            beats = case.beats[-4:]
+            del case.beats[-4:]
+            split = rng.randint(1, 3)
+            case.beats.extend(beats[:split] + [m.config_beat(cfg)] + beats[split:])
+
+    def extras(frame, axis_choices, far=False):
+        refs = []
+        if rng.random() < 0.3:
+            refs.append(wide_reference(frame, rng, rng.choice(axis_choices)))
+        if rng.random() < 0.3:
+            top = frame_top(frame)
+            low = [rng.randint(0, t // 2) for t in top]
+            high = [rng.randint(low[a] + t // 4, t) for a, t in enumerate(top)]
+            refs.append(clipped_reference(frame, rng, low, high))
+        if far:
+            for _ in range(rng.randint(1, 2)):
+                refs.append(far_reference(frame, rng, rng.randrange(3),
+                                          rng.choice(("below", "above", "through"))))
+        return refs
+
+    def targeted(frame, axis, plane, spatial, label, far=False, tries=25, mode=None):
+        refs = []
+        for _ in range(tries):
+            count = rng.randint(3, 24)
+            refs = target_refs(frame, rng, axis, plane, spatial, count)
+            if mode is None:
+                refs += extras(frame, [0, 1, 2], far)
+            rng.shuffle(refs)
+            _, binned = node_bins(frame, refs)
+            if hits_target(binned, axis, plane, spatial):
+                break
+        add(frame, refs, label, mode)
+
+    # every axis, plane and split kind, twice
+    for kind in (False, True):
+        for axis in range(3):
+            for plane in range(1, 8):
+                for mode in ("edge", None):
+                    targeted(random_full_frame(rng), axis, plane, kind, "%s %s%d" % (
+                        "spatial" if kind else "object", "xyz"[axis], plane), mode=mode)
+
+    # grid regions, each on every axis
+    for i in range(24):
+        regions = (REGIONS[i % 8], REGIONS[(i + 3) % 8], REGIONS[(i + 6) % 8])
+        frame = region_frame(regions, rng)
+        top = frame_top(frame)
+        axes = [a for a in range(3) if top[a] >= 3 * 8192]
+        if not axes:
+            add(frame, [box_triangle(frame, rng, [0, 0, 0], top, 3000) for _ in range(6)],
+                "regions %s" % " ".join(regions))
+            continue
+        axis = rng.choice(axes)
+        plane = rng.randint(1, (top[axis] - 1300) >> 13)
+        targeted(frame, axis, plane, rng.random() < 0.5, "regions %s" % " ".join(regions),
+                 far=True)
+
+    # exact ties across axes and across mirrored planes
+    for i in range(12):
+        if i % 3:
+            frame = random_full_frame(rng, cube=True)
+        else:
+            bounds = region_bounds(rng, ("unit", "huge", "negative", "tiny")[i // 3])
+            frame = PatternFrame([bounds[0]] * 3, [bounds[1]] * 3)
+        add(frame, symmetric_refs(frame, rng, rng.randint(3, 30)), "turned copies")
+    for i in range(8):
+        frame = random_full_frame(rng)
+        add(frame, mirrored_refs(frame, rng, i % 3, rng.randint(4, 30)),
+            "mirrored on %s" % "xyz"[i % 3])
+
+    # pieces bounded by one of two vertices in a slab, in every vertex order
+    orders = list(itertools.permutations(range(3)))
+    for i in range(72):
+        box_axis, side, high_end, order = i % 3, i // 3 % 2, i // 6 % 2, orders[i // 12]
+        axis = rng.choice([a for a in range(3) if a != box_axis] if i % 4 else [box_axis])
+        refs = None
+        attempts = 0
+        while refs is None:
+            attempts += 1
+            frame = random_full_frame(rng)
+            plane = rng.randint(1, 7)
+            base = target_refs(frame, rng, axis, plane, True, rng.randint(4, 10))
+            convs, _ = node_bins(frame, base)
+            if box_axis == axis:
+                # keep the slab's outer part free for the end vertex
+                p = 8192 * plane
+                keep = [c.axes[axis].rhi <= p + 6000 if side else c.axes[axis].rlo >= p - 6000
+                        for c in convs]
+                base = [r for r, k in zip(base, keep) if k]
+                convs = [c for c, k in zip(convs, keep) if k]
+                if len(base) < 2:
+                    continue
+            low = [min(c.axes[a].rlo for c in convs) for a in range(3)]
+            high = [max(c.axes[a].rhi for c in convs) for a in range(3)]
+            for _ in range(8):
+                pair = slab_pair(frame, rng, axis, plane, box_axis, side, high_end, order,
+                                 low, high)
+                convs, binned = node_bins(frame, base + [pair])
+                end = convs[-1].vq[order[0]][box_axis]
+                upper = side if box_axis == axis else high_end
+                beyond = end > high[box_axis] + 2048 if upper else end < low[box_axis] - 2048
+                if (beyond or attempts > 100) and hits_target(binned, axis, plane, True):
+                    refs = base + [pair]
+                    break
+        add(frame, refs, "two vertices in a slab, %s%d" % ("xyz"[axis], plane), mode="edge")
+
+    # no split, and one reference moved out of the bin
+    for i in range(4):
+        frame = random_full_frame(rng)
+        bins = [rng.randint(1, 6) for _ in range(3)]
+        quiet = quiet_refs(frame, rng, rng.randint(2, 12), bins)
+        moved_bins = list(bins)
+        moved_bins[i % 3] += rng.choice((-1, 1))
+        moved = quiet[1:] + [quiet_triangle(frame, rng, moved_bins)]
+        pair = [(quiet, "no split"), (moved, "one reference in the next bin")]
+        for refs, label in (pair if i % 2 else pair[::-1]):
+            add(frame, refs, label, mode="edge")
+
+    # spatial split without an object candidate
+    for _ in range(3):
+        frame = random_full_frame(rng)
+        add(frame, spatial_only_refs(frame, rng, rng.randint(3, 12)), "spatial only", mode="edge")
+
+    # more targets, with the configuration beat inside some descriptors
+    for i in range(40):
+        frame = random_full_frame(rng)
+        axis = rng.randrange(3)
+        plane = rng.randint(1, 7)
+        spatial = rng.random() < 0.6
+        refs = target_refs(frame, rng, axis, plane, spatial, rng.randint(2, 40))
+        refs += extras(frame, [0, 1, 2], far=i % 4 == 0)
+        kind = "spatial" if spatial else "object"
+        add(frame, refs, "random %s %s%d" % (kind, "xyz"[axis], plane), inside=i % 5 == 0)
+
+    # a second pass whose straddlers start at 2^64, so their minimum has the exponent field 191
+    frame = full_frame((0, 0, 0), 72)
+    while True:
+        refs = target_refs(frame, rng, 0, rng.randint(2, 6), True, 560)
+        convs, _ = node_bins(frame, refs)
+        low = [min(c.axes[a].rlo for c in convs) for a in range(3)]
+        high = [max(c.axes[a].rhi for c in convs) for a in range(3)]
+        refs += [span_triangle(frame, rng, 0, rng.randrange(256, 512), rng.randrange(45000, 65000),
+                               low, high) for _ in range(40)]
+        rng.shuffle(refs)
+        decision = decide(node_bins(frame, refs)[1], m.Config(256, 256, 0, FULL_BUDGET))
+        if decision.status == m.ST_OK and decision.spatial and decision.axis == 0:
+            break
+    case.config(threshold=0, budget=FULL_BUDGET)
+    case.node(frame, refs, "600 references, straddlers from 2^64")
+
+    # signed zeros: -0 to +0 is a flat axis, +0 to -0 is degenerate
+    frame = random_full_frame(rng)
+    flat = PatternFrame((0x80000000,) + frame.node_min[1:], (0,) + frame.node_max[1:])
+    add(flat, target_refs(flat, rng, 1, 3, True, 12), "x from -0 to +0")
+    bad = PatternFrame(frame.node_min, frame.node_max)
+    case.node(bad, target_refs(bad, rng, 0, 4, False, 5), "z from +0 to -0",
+              node_min=frame.node_min[:2] + (0,), node_max=frame.node_max[:2] + (0x80000000,))
+    return case
+
+
+def counts_case(lanes):
+    """A node whose best spatial split would need a child count above 16 bits."""
+    case = Case("counts", 7, lanes, 7000 + lanes)
+    rng = case.rng
+    case.config(threshold=0, budget=FULL_BUDGET)
+    frame = full_frame((0, 0, 0), 4)
+
+    # shared triangles from bin 3 to bin 5 of x, centroid in bin 4, inside one bin of y and z
+    shapes = []
+    for _ in range(8):
+        points = []
+        for x in (8192 * 3 + rng.randrange(100, 4000), 8192 * 5 + rng.randrange(4200, 8000),
+                  8192 * 4 + rng.randrange(0, 8192)):
+            points.append([Fraction(x)] + [Fraction(8192 * 2 + rng.randrange(100, 8092))
+                                           for _ in range(2)])
+        shapes.append(triangle_at(frame, points))
+
+    # every reference straddles planes 4 and 5, so NL + NR is twice the count
+    count = 32768
+    vtx_word = case.alloc(36 * len(shapes) // 32 + 2)
+    for i, shape in enumerate(shapes):
+        for v in range(3):
+            for a in range(3):
+                case.memory.write32(32 * vtx_word + 36 * i + 12 * v + 4 * a,
+                                    shape["vertices"][v][a])
+    ref_word = case.alloc(count)
+    for j in range(count):
+        i = rng.randrange(len(shapes))
+        shape = shapes[i]
+        case.memory.words[ref_word + j] = m.reference_word(i, rng.getrandbits(32), shape["bmin"],
+                                                           shape["bmax"])
+    desc = m.Descriptor(frame.node_min, frame.node_max, case.tag(), 32 * ref_word, count,
+                        32 * vtx_word, 32 * case.alloc(1), 32 * case.alloc(1))
+    case.beats.extend(m.descriptor_beats(desc))
+    case.nodes.append("32768 references across two planes")
+    while True:
+        refs = target_refs(frame, rng, 0, 4, True, 20)
+        if hits_target(node_bins(frame, refs)[1], 0, 4, True):
+            break
+    case.node(frame, refs, "spatial split after it")
+
+    result = case.run()[0]
+    assert result.status == m.ST_NO_SPLIT and result.decision.notes["rules"]["counts"] is False
+    return case
+
+
+def report_sweep(case, results):
+    items, toggled = sweep_coverage(results)
+    missing = [name for name in SWEEP_REQUIRED if not items.get(name)]
+    print("  coverage of the sweep list, %d of %d items reached" % (
+        len(SWEEP_REQUIRED) - len(missing), len(SWEEP_REQUIRED)))
+    for name in SWEEP_REQUIRED:
+        nodes = items.get(name, [])
+        print("    %-62s %s" % (name, "%d nodes" % len(set(nodes)) if nodes else "MISSING"))
+    print("    %-62s %d of 192" % ("node bound bits seen both ways", toggled))
+    return missing
+
+
+def written_duplicates(frame, refs, convs, decision):
+    parents = [m.Reference(j, 0, r["bmin"], r["bmax"], r["vertices"]) for j, r in enumerate(refs)]
+    return m.partition_node(parents, convs, decision, frame.grid).duplicates
+
+
+def leaf_refs(frame, rng, cfg):
+    """Large triangles anywhere in the node, drawn until the costs keep them as a leaf."""
+    while True:
+        refs = [triangle_at(frame, [[Fraction(rng.randrange(0, 65536)) for _ in range(3)]
+                                    for _ in range(3)]) for _ in range(rng.randint(6, 12))]
+        if decide(node_bins(frame, refs)[1], cfg).status == m.ST_LEAF:
+            return refs
+
+
+def budget_case(lanes):
+    case = Case("budget", 6, lanes, 6000 + lanes)
+    rng = case.rng
+    cfg = m.Config(256, 256, 0, FULL_BUDGET)
+    pool = []
+
+    def grow():
+        """Add one spatial split whose budget rule is decisive, with its duplicates."""
+        while True:
+            frame = random_full_frame(rng)
+            refs = target_refs(frame, rng, rng.randrange(3), rng.randint(1, 7), True,
+                               rng.randint(6, 30))
+            convs, binned = node_bins(frame, refs)
+            decision = decide(binned, cfg)
+            if decision.status != m.ST_OK or not decision.spatial:
+                continue
+            estimate = spatial_duplicates(decision.notes)
+            if estimate == 0 or decide(binned, cfg._replace(dup_budget=estimate - 1)).spatial:
+                continue
+            written = written_duplicates(frame, refs, convs, decision)
+            pool.append({"estimate": estimate, "written": written, "frame": frame, "refs": refs})
+            return
+
+    def find(test):
+        for _ in range(400):
+            for item in pool:
+                if test(item):
+                    pool.remove(item)
+                    return item
+            grow()
+        raise RuntimeError("no spatial split fits the budget plan")
+
+    def add(item, label):
+        case.node(item["frame"], item["refs"], "%s, %d duplicates estimated, %d written" % (
+            label, item["estimate"], item["written"]))
+
+    for _ in range(30):
+        grow()
+
+    # a spatial split, then a node that only the spent budget turns to an object split
+    first = find(lambda i: i["written"] >= 1)
+    over = find(lambda i: i["estimate"] >= 2 and first["estimate"] <= i["estimate"] - 1
+                + first["written"])
+    remaining = over["estimate"] - 1
+    case.config(threshold=0, budget=remaining + first["written"])
+    add(first, "spatial")
+    add(over, "one over the remaining budget")
+
+    # exactly the remaining budget, then one over what is left
+    fit = find(lambda i: i["estimate"] == remaining and i["written"] >= 1)
+    add(fit, "exactly the remaining budget")
+    remaining -= fit["written"]
+    add(find(lambda i: i["estimate"] == remaining + 1), "one over the remaining budget")
+
+    # a leaf and a node without a split leave the budget alone
+    frame = random_full_frame(rng)
+    case.node(frame, leaf_refs(frame, rng, cfg._replace(dup_budget=remaining)), "leaf")
+    same = quiet_triangle(frame, rng)
+    case.node(frame, [dict(same) for _ in range(6)], "no split")
+    if remaining > 0:
+        add(find(lambda i: i["estimate"] == remaining), "exactly the remaining budget")
+        remaining = 0
+
+    # a split that spends the whole budget, which then stops at zero
+    spend = find(lambda i: i["estimate"] == i["written"] and i["estimate"] >= 2)
+    case.config(threshold=0, budget=spend["estimate"])
+    add(spend, "spends the whole budget")
+    add(find(lambda i: i["estimate"] == 1), "one over a spent budget")
+
+    # a new budget from a configuration beat inside the descriptor
+    item = find(lambda i: i["written"] >= 1)
+    add(item, "budget from inside the descriptor")
+    beats = case.beats[-4:]
+    del case.beats[-4:]
+    case.beats.extend(beats[:2] + [m.config_beat(m.Config(256, 256, 0, item["estimate"]))]
+                      + beats[2:])
+    add(find(lambda i: i["estimate"] > item["estimate"] - item["written"]
+             and i["estimate"] <= item["estimate"]), "one over after it")
+
+    results = case.run()
+    for label, result in zip(case.nodes, results):
+        spatial = result.status == m.ST_OK and result.decision.spatial
+        if label.startswith(("spatial", "exactly", "spends", "budget from")):
+            assert spatial, label
+        if label.startswith("one over"):
+            assert not spatial and result.decision.notes["rules"]["budget"] is False, label
+        if label in ("leaf", "no split"):
+            assert result.status == (m.ST_LEAF if label == "leaf" else m.ST_NO_SPLIT), label
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated test cases")
     parser.add_argument("--lanes", type=int, default=4, choices=range(1, 7))
@@ -504,7 +1394,9 @@ def main():
     args = parser.parse_args()
 
     total = 0
-    for build in (workload_case, latency_case, mixed_case, edges_case):
+    missing = []
+    for build in (workload_case, latency_case, mixed_case, edges_case, sweep_case, budget_case,
+                  counts_case):
         case = build(args.lanes)
         results = case.write(args.out)
         refs = sum(r.desc.ref_count for r in results if r.status not in
@@ -521,8 +1413,13 @@ def main():
                 mark = "  [part_rate_pct]"
             print("  node %2d tag %06x %-52s %s%s" % (i, result.desc.tag, label,
                                                      describe(result), mark))
+        if case.name == "sweep":
+            missing = report_sweep(case, results)
     print("wrote %s, %d references in all, LANES %d" % (os.path.normpath(args.out), total,
                                                         args.lanes))
+    if missing:
+        print("the sweep misses %d items of its list: %s" % (len(missing), ", ".join(missing)))
+        return 1
     return 0
 
 
