@@ -40,3 +40,7 @@ endef
 # The tree builder's bound on skew, from the flow's CTS_MAX_SKEW. The doubled $
 # passes the reference on, so that the flow's own make fills it in from config.mk.
 export CTS_SKEW_ARGS = -max_skew $$(CTS_MAX_SKEW)
+
+# Messages of the layout tool's timer, beside the standard ones, that tell of a
+# constraint naming nothing; the flow check fails on them.
+FLOW_CHECK_MESSAGES := STA-9730
