@@ -32,6 +32,15 @@ export MACRO_CHANNEL = 12
 export MACRO_HALO = 2
 export MACRO_PLACE_HALO = 2 2
 export MACRO_MOUTH = 6
+# The core is about 77 um wider than the macro row. That width goes into the
+# channel between the two vertex banks, where their shared write data and read
+# multiplexers are placed between the pins, and the 256x32 column ends the row at
+# the core's east edge. Left east of the row, it filled with logic whose wires
+# crossed the column on M6 alone and overflowed above the vertex macros.
+export MACRO_SPARE_CHANNEL = 4
+# Channel 1 takes the pins of both staging macros, about three times as dense as
+# those of a 256x128 macro, besides a reference macro's, so it is 6 um wider.
+export MACRO_CHANNEL_EXTRA = 1 6
 export MACRO_ARRANGEMENT ?= south_row
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -11,7 +11,8 @@ foreach scene {slow fast} {
 set ::report_stage 5_route
 source $::env(SBVH_ROOT)/flow/report_stage.tcl
 
-# functional mode, and hold in scan shift with scan_en free, as post_cts.tcl repairs it
+# functional mode, and hold in scan shift as post_cts.tcl repairs it
+source $::env(SBVH_ROOT)/flow/scan_shift.tcl
 proc worst {side} {
   expr {min([sta::worst_slack $side -scene slow], [sta::worst_slack $side -scene fast])}
 }
@@ -19,9 +20,9 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_slack [worst -max]
 set hold_slack [worst -min]
-unset_case_analysis [get_ports scan_en]
+begin_shift_timing
 set shift_hold_slack [worst -min]
-set_case_analysis 0 [get_ports scan_en]
+end_shift_timing
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold in shift %.1f ps" $setup_slack $hold_slack $shift_hold_slack]
 
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $shift_hold_slack < $hold_margin} {
@@ -43,9 +44,9 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $shift_hold_sl
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
   if {$shift_hold_slack < $hold_margin} {
-    unset_case_analysis [get_ports scan_en]
+    begin_shift_timing
     repair_timing -hold -hold_margin $hold_margin -verbose
-    set_case_analysis 0 [get_ports scan_en]
+    end_shift_timing
   }
 
   # Lock every cell that the repair left alone, so that legalizing moves only

@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_HOOKS := $(addprefix $(REPO)/flow/,config.mk dont_use.tcl scan_swap.tcl macro_row.tcl macro_place.tcl pins.tcl pdn.tcl)
 PLACE_HOOKS := $(addprefix $(REPO)/flow/,config.mk scan_stitch.tcl scan_enable_tree.tcl report_place.tcl)
 
-.PHONY: synth floorplan place congestion check_floorplan cts route eco final pictures views
+.PHONY: synth floorplan place congestion check_floorplan cts route eco final pictures views flow-check ci-flow
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -108,7 +108,7 @@ check_floorplan: $(CHECK_DB)
 # clock tree, macro clock taps and timing repair behind the tree
 cts: $(RESULTS)/4_cts.odb
 
-CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl report_stage.tcl)
+CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl scan_shift.tcl report_stage.tcl)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC)
 	$(ORFS) do-cts
@@ -137,7 +137,7 @@ export SBVH_ROUTE_SPEF := $(RESULTS)/5_route.spef
 $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(REPO)/flow/extract.tcl
 	SBVH_EXTRACT_DB=$< SBVH_EXTRACT_SPEF=$@ $(call run_layout_script,$(REPO)/flow/extract.tcl,$(REPORTS)/5_route_extract.log)
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/flow/eco.tcl $(REPO)/flow/report_stage.tcl
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/flow/eco.tcl $(REPO)/flow/scan_shift.tcl $(REPO)/flow/report_stage.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 
 # final database, DEF, netlist and parasitics, GDS merged with the kit's cells,
@@ -146,7 +146,7 @@ FINAL_DIR := $(FLOW_BUILD)/results
 
 final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/synth.v
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(REPO)/flow/final.tcl $(REPO)/flow/layer_rc.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(REPO)/flow/final.tcl $(REPO)/flow/scan_shift.tcl $(REPO)/flow/layer_rc.tcl
 	$(ORFS) do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -215,3 +215,16 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds
 
 # equivalence of the final netlist with the RTL
 include $(REPO)/tools/equivalence.mk
+
+# Check the final reports and logs for CI: slack, router violations, unrouted
+# nets, unconstrained endpoints, constraints that match nothing, macros and
+# supplies, each failing unless signoff/pending lists it.
+LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
+FLOW_PENDING ?= $(REPO)/signoff/pending
+
+flow-check: final
+	tclsh $(REPO)/scripts/check_flow.tcl -reports $(REPORTS) -logs $(LOGS) -pending $(FLOW_PENDING) \
+	  -design $(DESIGN) $(addprefix -message ,$(FLOW_CHECK_MESSAGES))
+
+# the flow as CI runs it, at full size through detailed routing, and the final netlist against the RTL
+ci-flow: place check_floorplan cts route eco final flow-check equivalence

@@ -26,6 +26,7 @@ foreach entry $plan {
 
 # Soft blockages fill each channel and its mouth, because the placer would else
 # pack the channels with logic and the routes from the pins would overflow there.
+set channel_width $::env(MACRO_CHANNEL)
 foreach channel $::macro_channels {
   lassign $channel x_low x_high y_low y_high opening
   if {$opening eq "north"} {
@@ -33,9 +34,19 @@ foreach channel $::macro_channels {
   } else {
     set y_low [expr {$y_low - $mouth}]
   }
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
-    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]]
-  $blockage setSoft
-  puts [format "channel %8.3f to %8.3f, blocked softly from %8.3f to %8.3f" $x_low $x_high $y_low $y_high]
+  # A channel that takes the spare width holds logic, and only a strip of a
+  # channel's width in front of each pin edge is kept clear.
+  if {$x_high - $x_low > 3 * $channel_width} {
+    set strips [list [list $x_low [expr {$x_low + $channel_width}]] [list [expr {$x_high - $channel_width}] $x_high]]
+  } else {
+    set strips [list [list $x_low $x_high]]
+  }
+  foreach strip $strips {
+    lassign $strip strip_low strip_high
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($strip_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($strip_high * $dbu)}] [expr {round($y_high * $dbu)}]]
+    $blockage setSoft
+  }
+  puts [format "channel %8.3f to %8.3f, blocked softly from %8.3f to %8.3f in %d strips" $x_low $x_high $y_low $y_high [llength $strips]]
 }

@@ -65,6 +65,10 @@ proc macro_row_plan {} {
   }
   lappend columns [list $narrow $orient]
 
+  # MACRO_CHANNEL_EXTRA widens channels, counted from the west, as {channel um ...}.
+  set extra [expr {[info exists ::env(MACRO_CHANNEL_EXTRA)] ? $::env(MACRO_CHANNEL_EXTRA) : {}}]
+  set channel_count 0
+
   set plan {}
   set ::macro_channels {}
   set x $core_lx
@@ -76,7 +80,8 @@ proc macro_row_plan {} {
     # Back-to-back columns stand a site apart, which keeps their M4 obstructions
     # at spacing; the macros' widths are no whole number of sites.
     if {$previous eq "MY" && $orient eq "R0"} {
-      set x [expr {$east + $channel}]
+      incr channel_count
+      set x [expr {$east + $channel + ([dict exists $extra $channel_count] ? [dict get $extra $channel_count] : 0)}]
     } elseif {$previous ne ""} {
       set x [expr {$east + $site}]
     }
@@ -100,6 +105,37 @@ proc macro_row_plan {} {
     set east [expr {$x + $width}]
     set previous $orient
     set previous_top $y
+  }
+
+  # The core is wider than the row. The spare width goes into the channel that
+  # MACRO_SPARE_CHANNEL counts from the west, and the columns east of it move
+  # east; with 0 it stays east of the row.
+  set spare_channel [expr {[info exists ::env(MACRO_SPARE_CHANNEL)] ? $::env(MACRO_SPARE_CHANNEL) : 0}]
+  if {$spare_channel > 0 && $spare_channel <= [llength $::macro_channels]} {
+    set core_ux [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+    set spare [expr {floor(($core_ux - $east) / $site) * $site}]
+    set split [lindex $::macro_channels [expr {$spare_channel - 1}] 1]
+    set moved {}
+    foreach entry $plan {
+      lassign $entry inst orient x y
+      if {$x >= $split - 1e-6} {
+        set x [expr {$x + $spare}]
+      }
+      lappend moved [list $inst $orient $x $y]
+    }
+    set plan $moved
+    set channels {}
+    foreach channel $::macro_channels {
+      lassign $channel x_low x_high y_low y_high mouth
+      if {$x_low >= $split - 1e-6} {
+        set x_low [expr {$x_low + $spare}]
+      }
+      if {$x_high >= $split - 1e-6} {
+        set x_high [expr {$x_high + $spare}]
+      }
+      lappend channels [list $x_low $x_high $y_low $y_high $mouth]
+    }
+    set ::macro_channels $channels
   }
 
   # Second arrangement: the two staging macros side by side in the north-west

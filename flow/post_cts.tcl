@@ -250,12 +250,11 @@ report_checks -path_delay max -scene slow -digits 1 > $::env(REPORTS_DIR)/cts_se
 # repair at both corners in functional mode
 repair_timing_helper
 
-# Repair hold in scan shift too. scan_en is left free for it, because with it
-# held at 1 the timer passes no clock through the clock gates, and the gated
-# registers' chain paths would go untimed.
-unset_case_analysis [get_ports scan_en]
+# repair hold in scan shift too
+source $::env(SBVH_ROOT)/flow/scan_shift.tcl
+begin_shift_timing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
+end_shift_timing
 
 detailed_placement
 check_placement -verbose
