@@ -43,4 +43,4 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model-test cases-check function reset-check place check_floorplan early
+ci: model-test cases-check function reset-check ci-flow early

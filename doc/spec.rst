@@ -582,26 +582,35 @@ utilization of cells and macros over the core. The macros stand in one row
 along the south edge, from west to east the staging column (both
 fakeram7_64x256 stacked, 93.6 um), the four reference macros, the four
 vertex macros and the column of both fakeram7_256x32. Each pair of pin edges
-faces a 12 um channel (MY, channel, R0), and every channel opens north into
-the logic. The macros obstruct M1 to M4 only, so signals cross them on M5 to
+faces a channel (MY, channel, R0), and every channel opens north into the
+logic. The macros obstruct M1 to M4 only, so signals cross them on M5 to
 M7. The AXI pins are on the north edge (AW, W and B over the west half, AR
 and R over the east half), the command and result pins on the west edge, and
 the clock, resets and scan pins on the south edge, with ``core_clk`` in the
 channel nearest the middle.
 
-========================================= ============================
-Quantity                                  Value (run 003, ``LANES`` = 1)
-========================================= ============================
-standard cells after synthesis            31,935 um2
-macros                                    15,050 um2
-core at 62%                               75,782 um2
-core, snapped to rows and sites           337.18 x 223.56 um
-die, with a 2.16 um margin                341.50 x 227.88 um
-macro row with five 12 um channels        235 um
-========================================= ============================
+The core is wider than the macro row, and the spare width goes into the
+channel between the two vertex banks. The banks share each 128-bit slice's
+write data and read multiplexer, so that channel holds those buses at macro
+height, where M2 to M7 are free, and the 256x32 column ends the row at the
+core's east edge with no logic behind it (run 007 shows the overflow that
+the other placements gave).
+
+========================================= ==============================
+Quantity                                  Value (run 009, ``LANES`` = 1)
+========================================= ==============================
+standard cells after synthesis            176,893 cells
+core at 62%                               312.44 x 206.82 um
+die, with a 2.16 um margin                316.76 x 211.14 um
+macro row                                 from the west core edge to the
+                                          east core edge
+channel 1 (staging to reference)          18 um
+channels 2, 3 and 5                       12 um
+channel 4 (between the vertex banks)      82.7 um
+========================================= ==============================
 
 The outline is set by the utilization, not by the macro row. It is not
-frozen yet, because the cell count is still being reduced (see Size).
+frozen yet, because the cell count is still above the plan (see Size).
 
 Clocking and reset
 ------------------

@@ -55,3 +55,31 @@ that stopped before a stage are left blank.
      -
      -
      - 176,893 synthesized; 40,341 incl. macros
+   * - 007
+     - final, first routed layout
+     - 1cfff77 RTL, 892853f flow
+     - +3.2
+     - 0
+     - +4.1
+     - 46 at global route
+     - 0
+     - 213,988 placed; 31,230 cells
+   * - 008
+     - sign-off slack on 007
+     - same
+     - +9.0
+     -
+     - -52.1 (shift)
+     -
+     -
+     -
+   * - 009
+     - final and sign-off slack
+     - 1cfff77 RTL, 09b0be1 flow
+     - +11.5 (sign-off +16.0)
+     - 0
+     - +7.7 (sign-off +7.3)
+     - 0
+     - 0
+     - 203,612 placed; 30,424 cells
+
