@@ -7,7 +7,7 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbv
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model-test cases cases-check bench function early placed-def
+.PHONY: all ci model-test cases cases-check bench function early placed-def signoff
 
 all: place
 
@@ -44,3 +44,10 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci: model-test cases-check function reset-check ci-flow early
+
+# Rebuild every stage from a clean checkout to GDS and the views, run the
+# whole sign-off configuration, then the project's own checks. Not part of CI.
+signoff: ci-flow views
+	signoff run $(SIGNOFF_CONFIG) --out $(REPO)/build/signoff/sbvh_builder
+	$(MAKE) --no-print-directory checks
+
