@@ -48,6 +48,8 @@ ci: model-test cases-check function reset-check ci-flow early
 # Rebuild every stage from a clean checkout to GDS and the views, run the
 # whole sign-off configuration, then the project's own checks. Not part of CI.
 signoff: ci-flow views
-	signoff run $(SIGNOFF_CONFIG) --out $(REPO)/build/signoff/sbvh_builder
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(REPO)/build/signoff/sbvh_builder || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
