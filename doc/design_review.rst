@@ -184,7 +184,8 @@ C8 are its findings.
      - high
      - Add eight times the axis's grid exponent above the node's smallest
        to the log of each extent, which is exact for powers of two.
-     - open; a case with unequal axis exponents is to be added
+     - fixed; model tests "axis scale" and "unequal cells", and the edges
+       case's node of unequal cells (x or z plane 2 wins over y)
    * - C2
      - After the log-domain SAH and the records, about 171,500 cells remain
        against the 110,000 that the sign-off machine fits in one level.
@@ -227,4 +228,4 @@ C8 are its findings.
        while exact rounding gives 0 from 36 up, so la(200, 100) is 201.
      - low
      - Extend the table to 36. This changes SAH quality only.
-     - open, with C1
+     - fixed; model test "SAH tables" (la(200, 164) is 200)
