@@ -84,7 +84,7 @@
       "+test=workload",
       "+test=latency",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=2 +ready_after_valid=1",
       "+test=stall",
       "+test=reset",
       "+test=errors",

@@ -12,6 +12,7 @@ module axi_slave_model (
   input  logic         arready_allow,
   input  logic         awready_allow,
   input  logic         wready_allow,
+  input  logic         ready_after_valid,
   input  logic         r_allow,
   input  logic         b_allow,
 
@@ -120,9 +121,21 @@ module axi_slave_model (
     hold_taken_cycle = 0;
   end
 
-  assign m_axi_arready = arready_allow && active && !flush;
-  assign m_axi_awready = awready_allow && active && !flush;
-  assign m_axi_wready = wready_allow && active && !flush;
+  // Raise a ready only in a cycle after its valid has been seen, when the run asks for it. AXI
+  // allows a slave to wait for valid, so a master that waits for ready first would deadlock here.
+  logic ar_seen = 1'b0;
+  logic aw_seen = 1'b0;
+  logic w_seen = 1'b0;
+
+  always @(posedge clk) begin
+    ar_seen <= m_axi_arvalid && !m_axi_arready;
+    aw_seen <= m_axi_awvalid && !m_axi_awready;
+    w_seen <= m_axi_wvalid && !m_axi_wready;
+  end
+
+  assign m_axi_arready = arready_allow && active && !flush && (ar_seen || !ready_after_valid);
+  assign m_axi_awready = awready_allow && active && !flush && (aw_seen || !ready_after_valid);
+  assign m_axi_wready = wready_allow && active && !flush && (w_seen || !ready_after_valid);
   assign r_word = r_word_reg;
 
   // read channel

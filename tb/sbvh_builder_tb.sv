@@ -154,6 +154,7 @@ module sbvh_builder_tb;
   int cmd_gap_max = 0;
   int wready_drop_percent = 0;
   int wready_drop_max = 0;
+  int ready_after_valid = 0;
   int hold_cycles = 200;
   int error_first = 0;
   int error_choice = -1;
@@ -252,6 +253,7 @@ module sbvh_builder_tb;
     .clk(core_clk), .active(active), .flush(flush), .seed(seed),
     .lat_min(lat_min), .lat_max(lat_max), .b_lat_min(b_lat_min), .b_lat_max(b_lat_max),
     .arready_allow(arready_allow), .awready_allow(awready_allow), .wready_allow(wready_allow),
+    .ready_after_valid(ready_after_valid != 0),
     .r_allow(r_allow), .b_allow(b_allow),
     .inject_window(inject_window),
     .r_inject_arm(r_inject_arm), .r_inject_word(r_inject_word), .r_inject_resp(r_inject_resp),
@@ -392,6 +394,7 @@ module sbvh_builder_tb;
     void'($value$plusargs("stall_low_max=%d", stretch_low_max));
     void'($value$plusargs("cmd_gap_pct=%d", cmd_gap_percent));
     void'($value$plusargs("cmd_gap_max=%d", cmd_gap_max));
+    void'($value$plusargs("ready_after_valid=%d", ready_after_valid));
     void'($value$plusargs("hold_cycles=%d", hold_cycles));
     void'($value$plusargs("error_first=%d", error_first));
     void'($value$plusargs("error_node=%d", error_choice));
@@ -779,6 +782,7 @@ module sbvh_builder_tb;
     $display("test %s, case %s, seed %0d, clock %0.3f ns", test_name, case_choice, seed, period_ns);
     if (lat_min == lat_max) $display("L2 read latency %0d cycles", lat_min);
     else $display("L2 read latency %0d to %0d cycles", lat_min, lat_max);
+    if (ready_after_valid != 0) $display("L2 raises arready, awready and wready only after it has seen the valid");
     load_case(case_choice);
     if (error_count > 0) finish_run();
     if (test_name == "workload") begin
