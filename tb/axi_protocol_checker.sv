@@ -91,6 +91,7 @@ module axi_protocol_checker (
   int           read_count = 0;
   int           write_count = 0;
   logic         busy = 1'b0;
+  int           rready_low = 0;
 
   initial begin
     reads_outstanding = 0;
@@ -151,6 +152,13 @@ module axi_protocol_checker (
       if (m_axi_arvalid && $isunknown(ar_now)) report_error("AR payload unknown while valid");
       if (m_axi_awvalid && $isunknown(aw_now)) report_error("AW payload unknown while valid");
       if (m_axi_wvalid && $isunknown({m_axi_wdata, m_axi_wstrb, m_axi_wlast})) report_error("W payload unknown while valid");
+
+      // rready high outside reset
+      // Every read has room for its data, so the builder never holds back an R beat.
+      if (!quiet && m_axi_rready !== 1'b1) begin
+        rready_low++;
+        if (rready_low == 1) report_error("m_axi_rready low outside reset, although every read has room in the buffers");
+      end
 
       // valid held with a stable payload until ready
       if (ar_held && !m_axi_arvalid) report_error("arvalid dropped before arready");

@@ -6,6 +6,7 @@ module sbvh_builder_tb;
 
   localparam int RESET_GRACE = 4;
   localparam int BIN_DEPTH = 16;
+  localparam int DECISION_LATENCY_MAX = 16;
 
   // clock
   real  period_ns = 0.9;
@@ -707,6 +708,8 @@ module sbvh_builder_tb;
       latency = int'(cycle - latency_edge) - BIN_DEPTH;
       $display("cycle %0d: node %0d decision latency %0d cycles (last triangle beat at edge %0d, decision valid at edge %0d)",
                cycle, latency_node, latency, latency_edge, cycle);
+      if (latency > DECISION_LATENCY_MAX)
+        report_error($sformatf("node %0d decision latency %0d cycles, more than %0d", latency_node, latency, DECISION_LATENCY_MAX));
       if (latency > latency_max) latency_max = latency;
       latency_nodes++;
       latency_edge = -1;
