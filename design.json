@@ -91,7 +91,8 @@
       "+test=edges",
       "+test=edges +case=sweep",
       "+test=edges +case=budget",
-      "+test=edges +case=counts"
+      "+test=edges +case=counts",
+      "+test=edges +case=store"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1387,6 +1387,95 @@ def budget_case(lanes):
     return case
 
 
+# ---------------------------------------------------------------- triangle store
+
+def diagonal_triangle(frame, rng, z_bin):
+    """Thin triangle across all eight bins of x and of y, inside one bin of z."""
+    z = 8192 * z_bin + rng.randrange(500, 7400)
+    x = [rng.randrange(100, 3000), rng.randrange(62000, 65400)]
+    y = [rng.randrange(100, 3000), rng.randrange(62000, 65400)]
+    if rng.random() < 0.5:
+        y.reverse()
+    inward = 200 if y[1] > y[0] else -200
+    points = [[x[0], y[0], z], [x[1], y[1], z + 100], [x[1] - 300, y[1] - inward, z + 300]]
+    return triangle_at(frame, [[Fraction(c) for c in p] for p in points])
+
+
+def swapped_bins(convs, column, other, planes):
+    """Bins with the column's z planes in `planes` clipped from another reference's triangle.
+
+    The planes keep the column's own bins and cuts, as queued planes do when their store entry
+    holds another triangle.
+    """
+    bins = m.bins_of_node([c for i, c in enumerate(convs) if i != column])
+    conv = convs[column]
+    stranger = convs[other]
+    axes = [ax._replace(lo_cell=s.lo_cell, hi_cell=s.hi_cell)
+            for ax, s in zip(conv.axes, stranger.axes)]
+    mixed = m.RefConv(axes=axes, vq=stranger.vq, vc=stranger.vc, wide=stranger.wide,
+                      box=stranger.box)
+    for a in range(3):
+        ax = conv.axes[a]
+        row = bins[a]
+        row[ax.centroid]["object_box"] = m.cbox_union(row[ax.centroid]["object_box"], conv.box)
+        row[ax.centroid]["object_count"] += 1
+        row[ax.entry]["entry_count"] += 1
+        row[ax.exit]["exit_count"] += 1
+        if ax.entry == ax.exit:
+            row[ax.entry]["piece_box"] = m.cbox_union(row[ax.entry]["piece_box"], conv.box)
+        for plane in range(ax.entry + 1, ax.exit + 1):
+            source = mixed if a == 2 and plane in planes else conv
+            left, right = m.lane_pieces(source, a, plane)
+            row[plane - 1]["piece_box"] = m.cbox_union(row[plane - 1]["piece_box"], m.cbox(left))
+            row[plane]["piece_box"] = m.cbox_union(row[plane]["piece_box"], m.cbox(right))
+    return bins
+
+
+def column_decides(frame, refs, column, cfg):
+    """True when the decision beat changes if any later reference's triangle takes the
+    column's last three to seven z planes."""
+    convs, (bins, scale) = node_bins(frame, refs)
+    decision = m.sah_decide(bins, cfg, cfg.dup_budget, scale)
+    beat = m.decision_beat(decision.status, 0, decision)
+    for other in range(column + 1, len(refs)):
+        for first in range(1, 6):
+            swapped = swapped_bins(convs, column, other, set(range(first, 8)))
+            changed = m.sah_decide(swapped, cfg, cfg.dup_budget, scale)
+            if m.decision_beat(changed.status, 0, changed) == beat:
+                return False
+    return True
+
+
+def store_case(lanes):
+    """Nodes that fill the dispatcher's triangle store while the planes of one reference wait.
+
+    Three or four diagonals queue 14 planes each, so at LANES = 1 the seven z planes of the
+    column behind them wait about 25 cycles. Eleven references without planes follow, one every
+    three cycles, and the eighth after the column would take its store entry if the store let it.
+    Each node is drawn until its decision beat depends on the column's clipped pieces.
+    """
+    case = Case("store", 8, lanes, 8000 + lanes)
+    rng = case.rng
+    cfg = m.Config(256, 256, 0, FULL_BUDGET)
+    case.config(threshold=0, budget=FULL_BUDGET)
+    frame = full_frame((0, 0, 0), 4)
+    tries = 0
+    while len(case.nodes) < 10:
+        tries += 1
+        assert tries < 2000, "no store node found"
+        diagonals = [diagonal_triangle(frame, rng, rng.randrange(8))
+                     for _ in range(rng.randint(3, 4))]
+        x_bin, y_bin = rng.randrange(8), rng.randrange(8)
+        column = long_triangle(frame, rng, 2, (8192 * x_bin, 8192 * y_bin, 0),
+                               (8192 * x_bin + 8191, 8192 * y_bin + 8191, 65535))
+        clusters = [[rng.randrange(8) for _ in range(3)] for _ in range(rng.randint(1, 3))]
+        quiet = [quiet_triangle(frame, rng, list(rng.choice(clusters))) for _ in range(11)]
+        refs = diagonals + [column] + quiet
+        if column_decides(frame, refs, len(diagonals), cfg):
+            case.node(frame, refs, "%d diagonals, column, 11 without planes" % len(diagonals))
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated test cases")
     parser.add_argument("--lanes", type=int, default=4, choices=range(1, 7))
@@ -1396,7 +1485,7 @@ def main():
     total = 0
     missing = []
     for build in (workload_case, latency_case, mixed_case, edges_case, sweep_case, budget_case,
-                  counts_case):
+                  counts_case, store_case):
         case = build(args.lanes)
         results = case.write(args.out)
         refs = sum(r.desc.ref_count for r in results if r.status not in
