@@ -682,6 +682,13 @@ module sbvh_builder_tb;
         if (!may_read[word_of(m_axi_araddr) + 16'(b)])
           report_error($sformatf("AR at %h, beat %0d reads word %h, which holds no reference or triangle of the case",
                                  m_axi_araddr, b, word_of(m_axi_araddr) + 16'(b)));
+
+      // A node of up to 512 references is read in its binning pass alone, so its child lists
+      // may overlap its reference list.
+      if (!quiet && decisions == children + 1 && children < num_nodes && children < MAX_NODES
+          && nodes[children].ref_count <= 24'd512)
+        report_error($sformatf("AR at %h in the partition pass of node %0d, which has only %0d references",
+                               m_axi_araddr, children, nodes[children].ref_count));
     end
 
     // first read and decision of the binning-rate node
