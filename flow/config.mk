@@ -61,7 +61,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # clock tree

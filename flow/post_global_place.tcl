@@ -1,0 +1,3 @@
+# After global placement: the port buffers that the placer dropped, then the scan_en tree
+source $::env(SBVH_ROOT)/flow/port_buffers.tcl
+source $::env(SBVH_ROOT)/flow/scan_enable_tree.tcl
