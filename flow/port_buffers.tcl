@@ -4,7 +4,11 @@
 # placer removes buffers on the way, and so left m_axi_arready driving two gates
 # of the read engine straight from its pin. After placement, each input port whose
 # net reaches a cell other than a buffer or an inverter gets a buffer at its pin,
-# which detailed placement then legalizes.
+# which detailed placement then legalizes. Timing repair after the clock tree
+# also reconnected the read engine's gate to the pin of m_axi_arready past its
+# buffer, so every input port's own net is then kept from repair: hold and setup
+# buffers go behind the port buffer. scan_en is left free, since its buffer tree
+# is built next, by location.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,6 +35,7 @@ proc port_buffer_is_repeater {master} {
 }
 
 set clock_ports {core_clk}
+set free_ports {scan_en}
 set added 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -64,3 +69,19 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "port buffers added after global placement: $added"
+
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[lsearch -exact [concat $clock_ports $free_ports] [$bterm getName]] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "input port nets kept from repair: $kept"
