@@ -83,3 +83,21 @@ that stopped before a stage are left blank.
      - 0
      - 203,612 placed; 30,424 cells
 
+   * - 010
+     - whole sign-off run
+     - 1cfff77 RTL, 6aa5273 flow
+     - sign-off +10.7
+     - 0
+     - sign-off +6.1
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 205,969 placed; 30,568 cells
+   * - 011
+     - final, input port nets kept from repair
+     - 1cfff77 RTL, 77ef53c flow
+     - +6.8 (flow)
+     - 0
+     - +6.1 (flow)
+     - 0
+     - 0
+     -
