@@ -84,6 +84,15 @@ its port buffer; the flow check passes with setup +6.8 ps (SS) and hold
 +6.1 ps (FF, both modes), router violations 0, and eqcheck proves the final
 netlist equal to the RTL (exit 0).
 
+Run 011, ``signoff run --only electrical,slack -j 6`` on the layout of the
+flow of commit 77ef53c (40 minutes):
+
+::
+
+  PASS  electrical   13 of 13 items passed, 2381 s
+  PASS  slack        36 of 36 items passed, 2387 s
+  figures: period_ns=0.9 setup_slack_ns=0.008378 hold_slack_ns=0.005988
+
 Not done on the layout of commit 77ef53c: a whole sign-off run. The checks
 of run 010 other than electrical were run on the earlier layout, which
 differs from it in the port nets' repair. Notes that the run printed and

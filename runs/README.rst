@@ -93,11 +93,11 @@ that stopped before a stage are left blank.
      - 0 (router); DRC deck 0 on 141 windows
      - 205,969 placed; 30,568 cells
    * - 011
-     - final, input port nets kept from repair
+     - final, input port nets kept from repair; sign-off electrical and slack
      - 1cfff77 RTL, 77ef53c flow
-     - +6.8 (flow)
+     - +6.8 (sign-off +8.4)
      - 0
-     - +6.1 (flow)
+     - +6.1 (sign-off +6.0)
      - 0
      - 0
      -
