@@ -81,7 +81,7 @@ The flow of commit 77ef53c keeps every input port's own net (scan_en
 aside, whose tree is built by location) from repair, so that setup and hold
 buffers go behind the port buffer. On that flow ``m_axi_arready`` drives only
 its port buffer; the flow check passes with setup +6.8 ps (SS) and hold
-+6.1 ps (FF, both modes), router violations 0, and eqcheck proves the final
++6.1 ps (FF, both modes), router violations 0, and the equivalence checker proves the final
 netlist equal to the RTL (exit 0).
 
 Run 011, ``signoff run --only electrical,slack -j 6`` on the layout of the
