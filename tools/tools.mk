@@ -32,9 +32,12 @@ define run_synthesis
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 endef
 
-# layout tool batch run of a Tcl script
+# layout tool batch run of a Tcl script; LAYOUT_BATCH alone is the command
+# that takes the script, for recipes that handle its exit status themselves
+LAYOUT_BATCH := $(PNR_EXE) -exit -no_init
+
 define run_layout_script
-	$(PNR_EXE) -exit -no_init $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+	$(LAYOUT_BATCH) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
 # The tree builder's bound on skew, from the flow's CTS_MAX_SKEW. The doubled $
