@@ -26,7 +26,7 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
 # Run every check, even after one has failed, and fail at the end.
 checks:
 	@status=0; \
-	for check in reset-check scan-check slvt-check clock-report; do \
+	for check in reset-check scan-check slvt-check clock-report checks-bad; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
@@ -63,3 +63,35 @@ clock-report:
 	@$(LAYOUT_REPORT_ENV) LAYOUT_CORNER=fast \
 	  $(call run_layout_script,$(CHECKS_REPO)/scripts/layout_report.tcl,$(CHECKS_BUILD)/layout/fast.log)
 	@grep -A8 -E "^layout report|^Clock" $(CHECKS_BUILD)/layout/fast.log | grep -E "^layout report|skew$$"
+
+# Each check run once on a bad input (scripts/bad_inputs.py), where it must fail
+# with its own FAIL line; the target fails if any of them passes or cannot start.
+BAD_DIR := $(CHECKS_BUILD)/bad
+BAD_INPUTS := $(BAD_DIR)/inputs
+
+.PHONY: checks-bad
+
+checks-bad:
+	@rm -rf $(BAD_DIR)
+	@mkdir -p $(BAD_DIR)
+	@cd $(CHECKS_REPO) && python3 scripts/bad_inputs.py --rtl rtl --netlist $(CHECK_NETLIST) \
+	  --sdc $(LAYOUT_SDC) --out $(BAD_INPUTS)
+	@status=0; \
+	expect_fail() { \
+	  name=$$1; pattern=$$2; log=$(BAD_DIR)/$$name.log; shift 2; \
+	  if "$$@" > $$log 2>&1; then \
+	    echo "bad input: $$name check passed on a bad input, log in $$log"; status=1; \
+	  elif grep -q "$$pattern" $$log; then \
+	    echo "bad input: $$name check failed as it must: $$(grep "$$pattern" $$log | tail -1)"; \
+	  else \
+	    echo "bad input: $$name check stopped without its FAIL line, log in $$log"; status=1; \
+	  fi; \
+	}; \
+	cd $(CHECKS_REPO); \
+	expect_fail reset "RESET CHECK FAIL" tools/reset_sim.sh -o $(BAD_DIR)/reset -r $(BAD_INPUTS)/res_if.sv; \
+	expect_fail scan "SCAN CHECK FAIL" env SCAN_LEFS="$(CHECK_LEFS)" tools/scan_sim.sh -o $(BAD_DIR)/scan $(BAD_INPUTS)/scan_se_low.v; \
+	expect_fail slvt "SLVT CHECK FAIL" env SLVT_NETLIST=$(BAD_INPUTS)/all_slvt.v SLVT_LEFS="$(CHECK_LEFS)" \
+	  $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/slvt_share.tcl; \
+	expect_fail clock "LAYOUT REPORT FAIL" env $(LAYOUT_REPORT_ENV) LAYOUT_SDC=$(BAD_INPUTS)/no_clock.sdc \
+	  LAYOUT_WORK=$(BAD_DIR)/layout LAYOUT_CORNER=slow $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/layout_report.tcl; \
+	exit $$status
