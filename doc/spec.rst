@@ -547,7 +547,9 @@ decision bound that it sets. The SAH evaluator must take one axis per cycle
 and so needs 36 area units, fetch needs a 48-entry gather queue to keep R at
 full rate across 40 cycles of latency, and partition keeps its re-clip and
 FP32 conversion for one child reference per cycle. This size is above the
-110,000 cells that the sign-off machine fits in one level, which is open.
+ceiling of 170,000 cells that the sign-off limits set (twice the plan), so
+the size check stays open. The whole sign-off run takes the block flat at
+this size (run 012).
 
 Port budgets
 ------------
