@@ -6,6 +6,9 @@ reports' lines, the diagnosis and the fix that followed. Slack is at the
 slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
+``signoff.csv`` is generated: the sign-off command's ``--record`` option
+wrote it in run 012, and rewrites it on every recorded run.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 16 12 10 10 10 10 8 16
@@ -101,3 +104,12 @@ that stopped before a stage are left blank.
      - 0
      - 0
      -
+   * - 012
+     - whole sign-off run: SIGNOFF PASS; the project's checks
+     - 1cfff77 RTL, 77ef53c flow (checkout a79f5cd)
+     - +6.8 (sign-off +8.4)
+     - 0
+     - +6.1 (sign-off +6.0)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 205,586 placed; 30,521 cells
