@@ -7,7 +7,7 @@ slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
-wrote it in run 012, and rewrites it on every recorded run.
+wrote it in run 013, and rewrites it on every recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,12 @@ wrote it in run 012, and rewrites it on every recorded run.
      - 0
      - 0 (router); DRC deck 0 on 141 windows
      - 205,586 placed; 30,521 cells
+   * - 013
+     - whole sign-off run, size held to 170,000: SIGNOFF OPEN (size)
+     - fcd583c, layout of 012
+     - sign-off +8.4
+     - 0
+     - sign-off +6.0
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 175,819 logic cells against 170,000
