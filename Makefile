@@ -25,9 +25,9 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --lanes $(LANES) --out $(REPO)/build/cases-check
 	diff -r tests/cases $(REPO)/build/cases-check
 
-# the sign-off command on the sources: bench and mutants
+# the sign-off command on the sources: bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(REPO)/build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(REPO)/build/signoff/function
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(REPO)/build/signoff/bench

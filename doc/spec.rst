@@ -599,11 +599,11 @@ core's east edge with no logic behind it (run 007 shows the overflow that
 the other placements gave).
 
 ========================================= ==============================
-Quantity                                  Value (run 009, ``LANES`` = 1)
+Quantity                                  Value (run 012, ``LANES`` = 1)
 ========================================= ==============================
-standard cells after synthesis            176,893 cells
-core at 62%                               312.44 x 206.82 um
-die, with a 2.16 um margin                316.76 x 211.14 um
+standard cells after synthesis            176,881 cells
+core at 62%                               312.444 x 206.82 um
+die, with a 2.16 um margin                316.764 x 211.14 um
 macro row                                 from the west core edge to the
                                           east core edge
 channel 1 (staging to reference)          18 um
@@ -611,8 +611,10 @@ channels 2, 3 and 5                       12 um
 channel 4 (between the vertex banks)      82.7 um
 ========================================= ==============================
 
-The outline is set by the utilization, not by the macro row. It is not
-frozen yet, because the cell count is still above the plan (see Size).
+The outline is set by the utilization, not by the macro row. It is frozen
+with the RTL of commit 1cfff77, at 316.764 x 211.14 um (66,882 um2) for the
+die and 312.444 x 206.82 um (64,620 um2) for the core. The cell count
+stays above the plan (see Size), and the outline follows the count.
 
 Clocking and reset
 ------------------
