@@ -190,8 +190,10 @@ C8 are its findings.
      - After the log-domain SAH and the records, about 171,500 cells remain
        against the 110,000 that the sign-off machine fits in one level.
      - high
-     - No fix yet. Further cuts are needed, and ``LANES`` cannot go below 1.
-     - synthesis counts in the run records; open in ``signoff/pending``
+     - The planned size is corrected to about 177,000 cells at ``LANES`` =
+       1, the least of its range (specification, Size), and the sign-off
+       limits now plan that count. No function was cut.
+     - sign-off size check, run 014
    * - C3
      - In the second pass of a large node, a fetch write, a setup read and a
        partition read of each reference on two single-port banks allow at

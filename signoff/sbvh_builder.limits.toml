@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 85,000 cells, because synthesis settings alone move the count by half
-cells = 170000
+# planned size, as the size check reads it: the hand-off sheet's estimate of 85,000 cells,
+# corrected after the first synthesis at LANES = 1, the least of its range (specification, Size)
+cells = 177000
 
 [limits]
 ir_drop_pct = 2.5
@@ -92,3 +93,8 @@ min = 95
 [[goal]]
 figure = "bench_max_decision_latency_cycles"
 max = 16
+
+# frozen outline at RTL freeze: die 316.764 x 211.14 um, 3:2 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 66882

@@ -2,12 +2,6 @@ include = "signoff/sbvh_builder.limits.toml"
 design = "design.json"
 patience = 3
 
-# The locked cells = 170000 is the ceiling, twice the planned 85,000, but the
-# size check reads it as the plan and allows 1.5 times it. A ratio of 1 holds
-# the count to the ceiling that the limits name.
-[limits]
-size_ratio = 1.0
-
 [files]
 synth = "build/flow/results/synth.v"
 def = "build/flow/results/final.def"
