@@ -26,8 +26,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The die comes from the synthesized area (floorplan_size.tcl), as DIE_AREA and CORE_AREA.
--include $(SBVH_FLOORPLAN_SIZE)
+# The outline is frozen with the RTL, so that a later RTL change can't move it.
+# floorplan_size.tcl gives the utilization that the synthesized area reaches in it.
+export DIE_AREA = 0 0 316.764 211.14
+export CORE_AREA = 2.16 2.16 314.604 208.98
 export MACRO_CHANNEL = 12
 export MACRO_HALO = 2
 export MACRO_PLACE_HALO = 2 2

@@ -35,13 +35,12 @@ endif
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS := $(FLOW_BUILD)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
-FLOORPLAN_SIZE := $(RESULTS)/floorplan.mk
+FLOORPLAN_SIZE := $(FLOW_BUILD)/floorplan_derivation.txt
 
 export SBVH_ROOT := $(REPO)
 export SBVH_BUILD := $(FLOW_BUILD)
 export SBVH_RESULTS := $(RESULTS)
 export SBVH_REPORTS := $(REPORTS)
-export SBVH_FLOORPLAN_SIZE := $(FLOORPLAN_SIZE)
 export SBVH_RTL_FILES := $(RTL_FILES)
 export SBVH_SYNTH_ODB := $(RESULTS)/1_synth.odb
 export SBVH_SDC := $(FLOW_SDC)
@@ -76,11 +75,12 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	SCAN_EN_FREE=1 $(ORFS) do-1_synth
 
-# floorplan, sized from the synthesized area
+# floorplan in the frozen outline, with the utilization that the synthesized area gives
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN_SIZE): $(SBVH_SYNTH_ODB) $(REPO)/flow/floorplan_size.tcl
-	$(call run_layout_script,$(REPO)/flow/floorplan_size.tcl,$(RESULTS)/floorplan_size.log)
+$(FLOORPLAN_SIZE): $(SBVH_SYNTH_ODB) $(REPO)/flow/floorplan_size.tcl $(REPO)/flow/config.mk
+	SBVH_CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' $(REPO)/flow/config.mk)" \
+	  $(call run_layout_script,$(REPO)/flow/floorplan_size.tcl,$(RESULTS)/floorplan_size.log)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SIZE) $(FLOORPLAN_HOOKS)
 	SCAN_EN_FREE=1 $(ORFS) do-floorplan

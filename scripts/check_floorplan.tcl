@@ -85,6 +85,16 @@ result utilization [expr {$utilization >= $target_utilization - 3 && $utilizatio
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) < 0.02}] [format "die %.2f x %.2f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
 
+# die and core exactly as frozen in the flow's settings
+set frozen_die [lmap value [dict get $settings DIE_AREA] {expr {round($value * $dbu)}}]
+set frozen_core [lmap value [dict get $settings CORE_AREA] {expr {round($value * $dbu)}}]
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result frozen_outline [expr {$placed_die eq $frozen_die && $placed_core eq $frozen_core}] \
+  [format "die %s, core %s um (frozen: die %s, core %s)" \
+    [lmap value $placed_die {format %.3f [um $value]}] [lmap value $placed_core {format %.3f [um $value]}] \
+    [dict get $settings DIE_AREA] [dict get $settings CORE_AREA]]
+
 # macros: orientation, inside the die, on the grid, in one row on the south edge
 set bad_orient {}
 set outside {}
