@@ -49,7 +49,7 @@ ci: model-test cases-check function reset-check ci-flow early
 # whole sign-off configuration, then the project's own checks. Not part of CI.
 signoff: ci-flow views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(REPO)/build/signoff/sbvh_builder || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(REPO)/build/signoff/sbvh_builder || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
