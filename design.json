@@ -83,6 +83,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=large",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2 +ready_after_valid=1",
       "+test=stall",
@@ -90,9 +91,8 @@
       "+test=errors",
       "+test=edges",
       "+test=edges +case=sweep",
-      "+test=edges +case=budget",
       "+test=edges +case=counts",
-      "+test=edges +case=store"
+      "+test=edges +case=budget,store"
     ]
   },
   "spec": "doc/spec.rst",

@@ -302,6 +302,29 @@ def workload_case(lanes):
     return case
 
 
+def large_case(lanes):
+    """Two nodes above the buffer size, partitioned in a second pass over memory."""
+    case = Case("large", 9, lanes, 9000 + lanes)
+    rng = case.rng
+    case.config(budget=4096)
+    frame = full_frame((0, 32, -64), 5)
+    count = 1600
+    object_node = case.node(frame, object_refs(frame, rng, count), "object %d" % count)
+
+    # a quarter of the references run along the tube, so most straddlers are split
+    spatial_node = case.node(frame, spatial_refs(frame, rng, count, Fraction(1, 4)),
+                             "spatial %d, a quarter along the tube" % count)
+
+    results = case.run()
+    result = results[object_node]
+    assert result.status == m.ST_OK and not result.decision.spatial
+    result = results[spatial_node]
+    assert result.status == m.ST_OK and result.decision.spatial
+    assert result.partition.duplicates >= count // 5, result.partition.duplicates
+    assert all(r.desc.ref_count >= 1500 for r in results)
+    return case
+
+
 def latency_case(lanes):
     case = Case("latency", 2, lanes, 2000 + lanes)
     rng = case.rng
@@ -1485,7 +1508,7 @@ def main():
     total = 0
     missing = []
     for build in (workload_case, latency_case, mixed_case, edges_case, sweep_case, budget_case,
-                  counts_case, store_case):
+                  counts_case, store_case, large_case):
         case = build(args.lanes)
         results = case.write(args.out)
         refs = sum(r.desc.ref_count for r in results if r.status not in

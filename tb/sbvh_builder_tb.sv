@@ -136,6 +136,7 @@ module sbvh_builder_tb;
   // run settings
   string       test_name = "workload";
   string       case_choice;
+  string       case_names [$];
   logic [31:0] seed = 32'd1;
   int lat_min = 40;
   int lat_max = 40;
@@ -314,13 +315,14 @@ module sbvh_builder_tb;
   // Read the run's plusargs over the defaults of its test.
   task automatic read_settings();
     int value;
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     half_period = period_ns * 1ns / 2.0;
 
     case (test_name)
-      "workload", "latency": case_choice = test_name;
+      "workload", "latency", "large": case_choice = test_name;
       "backpressure": begin
         case_choice = "mixed";
         lat_min = 10;
@@ -405,6 +407,15 @@ module sbvh_builder_tb;
     void'($value$plusargs("case=%s", case_choice));
     if (lat_min < 1) lat_min = 1;
     if (lat_max < lat_min) lat_max = lat_min;
+
+    // split a list of cases, which the run takes in turn
+    start = 0;
+    for (int i = 0; i <= case_choice.len(); i++) begin
+      if (i == case_choice.len() || case_choice[i] == ",") begin
+        case_names.push_back(case_choice.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   endtask
 
   // Pulse the driver and the scoreboard so that a new pass of the case starts.
@@ -612,6 +623,14 @@ module sbvh_builder_tb;
   longint part_last_write = -1;
   int     part_beats = 0;
 
+  // partition rates of the object-split and the spatial-split node above 512 references
+  int     large_node [0:1] = '{-1, -1};
+  longint large_first_write [0:1] = '{-1, -1};
+  longint large_last_write [0:1] = '{-1, -1};
+  int     large_write_beats [0:1] = '{0, 0};
+  int     large_list_beats [0:1] = '{0, 0};
+  int     large_gather_beats [0:1] = '{0, 0};
+
   // decision latency
   int     latency_max = -1;
   int     latency_nodes = 0;
@@ -706,6 +725,20 @@ module sbvh_builder_tb;
       part_beats++;
     end
 
+    // W beats and second-pass R beats of the large nodes
+    for (int k = 0; k < 2; k++) begin
+      if (large_node[k] < 0) continue;
+      if (w_taken && children == large_node[k] && in_child_lists(large_node[k], w_taken_word)) begin
+        if (large_first_write[k] < 0) large_first_write[k] = w_taken_cycle;
+        large_last_write[k] = w_taken_cycle;
+        large_write_beats[k]++;
+      end
+      if (m_axi_rvalid && m_axi_rready && !quiet && decisions == large_node[k] + 1 && children == large_node[k]) begin
+        if (in_ref_list(large_node[k], r_word)) large_list_beats[k]++;
+        else large_gather_beats[k]++;
+      end
+    end
+
     // decision latency of the node whose last triangle was held
     if (hold_taken) begin
       latency_edge = hold_taken_cycle;
@@ -768,6 +801,57 @@ module sbvh_builder_tb;
     end
   endtask
 
+  // Find the first object-split and the first spatial-split node above 512 references.
+  task automatic choose_large_nodes();
+    logic [127:0] decision_beat;
+    for (int n = 0; n < num_nodes && n < MAX_NODES; n++) begin
+      decision_beat = res_beats[n * BEATS_PER_NODE];
+      if (expected_status(n) != ST_OK || nodes[n].ref_count <= 24'd512) continue;
+      if (large_node[int'(decision_beat[90])] < 0) large_node[int'(decision_beat[90])] = n;
+    end
+    if (large_node[0] < 0) report_error("case has no object-split node above 512 references");
+    if (large_node[1] < 0) report_error("case has no spatial-split node above 512 references");
+  endtask
+
+  // Print the partition rates of the large nodes. The bound figure compares the children with the
+  // R beats of the second pass, which arrive at most one per cycle.
+  task automatic report_large_figures();
+    logic [127:0] children_beat;
+    int child_refs [0:1];
+    int read_beats;
+    real rate [0:1];
+    real bound;
+    string kind [0:1] = '{"object", "spatial"};
+    for (int k = 0; k < 2; k++) begin
+      if (large_node[k] < 0) return;
+      children_beat = res_beats[large_node[k] * BEATS_PER_NODE + 1];
+      child_refs[k] = int'(children_beat[87:64]) + int'(children_beat[63:40]);
+      read_beats = large_list_beats[k] + large_gather_beats[k];
+      if (large_first_write[k] < 0) begin
+        report_error($sformatf("partition rate of node %0d not measured", large_node[k]));
+        return;
+      end
+      rate[k] = 100.0 * real'(child_refs[k]) / real'(large_last_write[k] - large_first_write[k] + 1);
+      $display("node %0d, %s split, %0d references: %0d child references, %0d W beats, W window %0d cycles (%0d to %0d), %0d R beats in the second pass (%0d list, %0d gather)",
+               large_node[k], kind[k], nodes[large_node[k]].ref_count, child_refs[k],
+               large_write_beats[k], large_last_write[k] - large_first_write[k] + 1, large_first_write[k],
+               large_last_write[k], read_beats, large_list_beats[k], large_gather_beats[k]);
+
+      // The second pass reads the whole list again and gathers triangles only for straddlers.
+      if (large_list_beats[k] != int'(nodes[large_node[k]].ref_count))
+        report_error($sformatf("node %0d: %0d reference-list beats in the second pass, expected %0d",
+                               large_node[k], large_list_beats[k], nodes[large_node[k]].ref_count));
+      if (k == 0 && large_gather_beats[k] != 0)
+        report_error($sformatf("node %0d: %0d triangle beats gathered in the second pass of an object split",
+                               large_node[k], large_gather_beats[k]));
+    end
+    bound = 100.0 * real'(child_refs[1]) / real'(large_list_beats[1] + large_gather_beats[1]);
+    if (bound > 100.0) bound = 100.0;
+    $display("FIGURE part_rate_large_pct %0.1f", rate[0]);
+    $display("FIGURE part_rate_large_spatial_pct %0.1f", rate[1]);
+    $display("FIGURE part_rate_large_bound_pct %0.1f", bound);
+  endtask
+
   task automatic finish_run();
     check_memory();
     if (error_count == 0) begin
@@ -793,12 +877,13 @@ module sbvh_builder_tb;
     if (lat_min == lat_max) $display("L2 read latency %0d cycles", lat_min);
     else $display("L2 read latency %0d to %0d cycles", lat_min, lat_max);
     if (ready_after_valid != 0) $display("L2 raises arready, awready and wready only after it has seen the valid");
-    load_case(case_choice);
+    load_case(case_names[0]);
     if (error_count > 0) finish_run();
     if (test_name == "workload") begin
       if (counts[3] != 32'hffff_ffff) bin_node = int'(counts[3]);
       if (counts[4] != 32'hffff_ffff) part_node = int'(counts[4]);
     end
+    if (test_name == "large") choose_large_nodes();
 
     // power-on reset, both resets low from time 0
     repeat (10) @(negedge core_clk);
@@ -887,10 +972,19 @@ module sbvh_builder_tb;
 
       default: begin
         finish_pass();
+
+        // take each further case of the list after a power-on reset
+        for (int c = 1; c < case_names.size(); c++) begin
+          check_memory();
+          load_case(case_names[c]);
+          pulse_reset(1, 8, {"before case ", case_names[c]}, -1, -1);
+          finish_pass();
+        end
       end
     endcase
 
     if (test_name == "workload") report_figures();
+    if (test_name == "large") report_large_figures();
     if (test_name == "latency") begin
       if (latency_nodes == 0) report_error("no node gave a decision latency");
       else $display("FIGURE decision_latency_cycles %0d", latency_max);
