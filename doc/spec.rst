@@ -33,8 +33,10 @@ Node flow
    to the child lists. After the last write response the result interface
    sends the children and bounds beats.
 6. A node of more than 512 references recycles the buffer slots during
-   binning. In the partition pass fetch reads the reference list again and
-   gathers only the triangles of straddlers of a spatial split.
+   binning. In the partition pass fetch reads the reference list again,
+   finds the side of each reference on the split axis and gathers only the
+   triangles of straddlers of a spatial split. Setup converts only the
+   gathered references and sends partition every record directly.
 
 Node grid
 ---------
@@ -338,13 +340,12 @@ axis.
 Partition
 ---------
 
-The partition unit works from the reference records that setup leaves in
-the vertex buffer (see Reference records) and converts no FP32 value to the
-grid. It classifies every reference on the split axis from the bins of its
-record. For an object split a reference goes left when its centroid bin is
-below the plane. For a spatial split it goes left when its exit bin is below
-the plane, right when its entry bin is at or above the plane, and otherwise
-it straddles.
+The partition unit works from the reference records that setup makes (see
+Reference records) and converts no FP32 value to the grid. It classifies
+every reference on the split axis from the bins of its record. For an
+object split a reference goes left when its centroid bin is below the plane.
+For a spatial split it goes left when its exit bin is below the plane, right
+when its entry bin is at or above the plane, and otherwise it straddles.
 
 A straddler is placed whole on one side when that costs less. With ``B``
 the reference box in cells, and ``L``, ``R``, ``NL`` and ``NR`` of the chosen
@@ -396,14 +397,20 @@ buffers, the left children from entry 0 upwards and the right children from
 entry 63 downwards. When a buffer is full or the node ends, the write engine
 drains it as at most two runs of bursts while partition fills the other.
 
-Partition reads each record a few references ahead of its pipeline. It
-reads the reference itself only after the record has entered the pipeline,
-into a queue of four references in front of the stage that intersects the
-child box with the reference bounds and forms the child reference, so the
-256-bit reference is not carried down the pipeline. A split straddler uses
-its reference for both children, in consecutive cycles. The pipeline waits
-at that stage when the reference has not yet arrived, which happens only
-while writes or setup hold the reference buffer.
+Partition takes each record a few references ahead of its pipeline, from
+the vertex buffer for a node that fits the buffers and from setup in the
+second pass of a large node (see Reference records). It reads the reference
+itself from the reference buffer, into a queue in front of the stage that
+intersects the child box with the reference bounds and forms the child
+reference, so the 256-bit reference is not carried down the pipeline. For a
+node that fits, the read goes once the record has entered the pipeline, and
+the queue holds four references. In the second pass the read goes as soon
+as the record has arrived, and the queue holds eight. There the reads share
+the banks with fetch's list writes and with setup's reads of straddlers,
+and reading further ahead lets them make up the cycles that they lose to
+those. A split straddler uses its reference for both children, in
+consecutive cycles. The pipeline waits at that stage when the reference has
+not yet arrived.
 
 Buffers
 -------
@@ -424,10 +431,11 @@ read data of every macro is registered beside the macro.
 Reference records
 ~~~~~~~~~~~~~~~~~
 
-The vertex buffer holds the triangle of a reference only until setup has
-converted it. Setup then writes the reference's record into the same slot,
-and partition reads the record in place of the triangle. The record holds
-the results of the reference conversion that partition needs:
+For a node that fits the buffers, the vertex buffer holds the triangle of a
+reference only until setup has converted it. Setup then writes the
+reference's record into the same slot, and partition reads the record in
+place of the triangle. The record holds the results of the reference
+conversion that partition needs:
 
 =========== ================ ===============================================================
 Bits        Field            Content
@@ -445,20 +453,40 @@ Bits        Field            Content
 
 Setup writes a record for every reference in the binning pass of a node of
 up to 512 references. In the binning pass of a larger node it writes none,
-because the slots are reused before partition starts. It writes them
-instead in the second pass, in which fetch reads the reference list again
-and gathers only the triangles of the straddlers of a spatial split. Fetch
-passes setup a flag for every reference, in reference order, that tells
-whether its triangle was gathered. Setup reads the reference and, where the
-flag is set, the triangle. It converts a reference with its triangle on all
-three axes, in three cycles, and one without on the split axis alone, in
-one cycle. Only the split axis's bins are then defined in the record, and
-partition needs no other field of it. Partition reads the records as setup
-writes them.
+because the slots are reused before partition starts, and it makes them in
+the second pass instead.
 
-In the second pass setup and partition both read every reference from the
-reference buffer, whose read port serves one of them per cycle, so a large
-node is partitioned at about one reference in two cycles.
+In the second pass fetch reads the reference list again and converts the
+split axis of every list beat with the same conversion as setup. From the
+bins it finds the side on which partition would place the reference. For
+an object split that is the side of the centroid bin. For a spatial split
+the reference is right when its entry bin is at or above the plane, left
+when its exit bin is below it, and a straddler otherwise. Fetch gathers the
+triangle of a straddler only. It passes setup, in reference order, a flag
+that tells whether the triangle was gathered, and the side of a reference
+without one.
+
+Setup reads and converts only a reference with a gathered triangle, on all
+three axes in three cycles. A reference without one is neither read nor
+converted. It still passes setup's pipeline in one cycle, in order, and its
+record carries only its side. Every bin of that record is 0 for the left
+side and 7 for the right, which partition classifies as that side whatever
+the plane. The other fields of such a record are undefined, because
+partition places the reference whole and uses no other field.
+
+In the second pass setup sends each record straight to partition
+(``pass_rec``), in reference order, in the cycle that completes it or
+later, and writes none into the vertex buffer. Partition takes a sent
+record into its record queue of four entries the next cycle. Setup sends a
+record only while fewer than four of the records it has sent are still
+outside partition's pipeline, counting from ``pass_rec_taken``, which it
+registers before use.
+
+Partition reads every reference of the second pass from the reference
+buffer. So the reference buffer is read once for a reference without a
+triangle and twice, by setup and by partition, for a straddler. A straddler
+brings two more R beats than the others (its triangle), so its second read
+fits in the cycles that its R beats take.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -467,32 +495,55 @@ Fetch writes both buffers straight from the read data and never waits, so
 its write always goes ahead. Setup writes a record in a cycle in which fetch
 does not write the vertex buffer. Until then the record waits in its entry
 of setup's record store, and setup stops converting while no entry is free.
-A read is granted in a cycle in which its bank is not written, and waits
+The store has three entries in the binning pass and four in the second
+pass, in which a record waits there for partition's credit instead. A read
+is granted in a cycle in which its bank is not written, and waits
 otherwise. When setup and partition both have a read that can go, the one
 that was not granted last goes first. Because consecutive slots alternate
-between the banks, a waiting read is granted within a few cycles. Per
-reference the binning pass makes one write and one read of the reference
-buffer and, with the record, two writes and one read of the vertex buffer,
-against three cycles of setup time.
+between the banks, a waiting read is granted within a few cycles.
+
+Per reference the binning pass makes one write and one read of the
+reference buffer and, with the record, two writes and one read of the
+vertex buffer, against three cycles of setup time. The second pass makes one
+write and one read of the reference buffer per reference, and for a
+straddler one more read of the reference buffer and one write and one read
+of the vertex buffer, against one R beat per reference and two more per
+straddler.
 
 Slot credits
 ~~~~~~~~~~~~
 
 Fetch counts the references that are in the buffers (reference and, where
-gathered, triangle), and setup reads reference ``j`` only when ``j`` is below
-that count. Setup counts the records it has written, and partition reads
-record ``j`` only when ``j`` is below that count, and reference ``j`` only
-after record ``j``.
+gathered, triangle), and setup takes reference ``j`` (reads it, or in the
+second pass takes its flag) only when ``j`` is below that count. For a node
+that fits the buffers setup counts the records it has written, and
+partition reads record ``j`` only when ``j`` is below that count. In the
+second pass setup sends the records within partition's credit instead.
+Partition reads reference ``j`` only after record ``j``.
 
 The reader that finishes with the slots counts them back to fetch. In the
 binning pass that is setup, which counts a reference when it starts to
 convert it. In the partition pass it is partition, which counts a reference
-when it has read both the record and the reference. Fetch issues the read
-of reference ``j`` only when ``j`` is less than 512 plus that count, so a
-slot is never overwritten before it is read, and R data never has to wait.
-Setup counts a reference before its record is written. This is safe because
-setup writes records in the binning pass only for a node whose slots are
-not reused, and in the second pass partition is the one that counts.
+when it has read it. By then setup has read every slot of that reference,
+because it sent the record afterwards. Fetch issues the read of reference
+``j`` only when ``j`` is less than 512 plus that count, so a slot is never
+overwritten before it is read, and R data never has to wait. Setup counts a
+reference before its record is written. This is safe because setup writes
+records in the binning pass only for a node whose slots are not reused, and
+in the second pass partition is the one that counts.
+
+R data never waits, so fetch also holds credits for what its list beats
+may bring. Every list beat in flight holds an entry of the 48-entry gather
+queue, because it may need a gather, and every reference from its list read
+until it is counted holds a place in the pending window. In the second
+pass of an object split no list beat needs a gather, so those beats hold
+no gather entry. In the second pass of a spatial split the list is read in
+bursts of 8 beats, so that the gather entries are taken in smaller steps.
+The pending window is 64 references in the binning pass and 128 in the
+second pass, in which a reference also waits behind the gathered triangles
+ahead of it and until setup takes its flag. Fetch registers the grid of
+the split axis for its conversion, because the decision and the grid do
+not change during the pass.
 
 Plane queue
 ~~~~~~~~~~~
@@ -526,21 +577,27 @@ counts below, with no function cut.
 ============== ======================================= ========== ==========
 Unit           Function                                Plan       Synthesis
 ============== ======================================= ========== ==========
-sah_eval       sweeps, 36 log areas, costs, rules      18,000     46,331
-partition      classify, re-clip, unsplit, FP32        12,000     33,871
-bin_file       24 bins, pre-merge, combine (1 lane)    27,000     29,611
-fetch          list reads, gathers, credits            4,000      17,640
-setup          grid, conversion, records               10,000     10,946
-clip_lane      one lane                                5,000      10,258
-axi_rd, axi_wr port flops, skid and elastic buffers    7,000      9,630
-cmd_if, res_if port flops, packets, configuration      3,000      3,998
-node_ctrl      node sequencing, status, budget         2,000      4,015
-plane_dispatch plane queue, triangle store             3,000      3,644
-other          buffers, reset flops, top               none       6,949
-total                                                  91,000     176,893
+sah_eval       sweeps, 36 log areas, costs, rules      18,000     46,672
+partition      classify, re-clip, unsplit, FP32        12,000     36,746
+bin_file       24 bins, pre-merge, combine (1 lane)    27,000     29,499
+fetch          list reads, gathers, credits            4,000      18,722
+setup          grid, conversion, records               10,000     12,156
+clip_lane      one lane                                5,000      10,160
+axi_rd, axi_wr port flops, skid and elastic buffers    7,000      11,174
+cmd_if, res_if port flops, packets, configuration      3,000      4,020
+node_ctrl      node sequencing, status, budget         2,000      4,024
+plane_dispatch plane queue, triangle store             3,000      3,671
+other          buffers, reset flops, top               none       7,788
+total                                                  91,000     184,632
 ============== ======================================= ========== ==========
 
-The synthesis column is run 006 (``LANES`` = 1). The planned size is
+The synthesis column is the RTL with the second pass of large nodes that
+Reference records describes, at ``LANES`` = 1. That second pass added 7,739
+cells to the 176,893 of run 006. About 5,200 of them are in fetch, setup and
+partition (the sides and flags, the straight record path and partition's
+deeper reference queue). The rest are in units whose RTL did not change,
+because synthesis sizes them differently once fetch's conversion is no
+longer the worst path. The planned size is
 therefore corrected to about 177,000 cells, because the function that the
 hand-off sheet asks for does not fit 85,000 at the rates and the 16-cycle
 decision bound that it sets. The SAH evaluator must take one axis per cycle
@@ -666,9 +723,14 @@ node_ctrl to fetch           ``fetch_start``,         pass 0 binning, 1 partitio
                              ``fetch_error``
 fetch to setup               ``avail_count[23:0]``    references of the pass that are in the buffers
 fetch to setup               ``gathered``,            in the second pass, whether the triangle of the next reference
-                             ``gathered_take``        that setup reads was gathered; ``gathered_take`` from setup takes
-                                                      the flag when that reference's read is granted
-setup to partition           ``record_count[23:0]``   reference records of the pass that setup has written
+                             ``gathered_side``,       was gathered and, if not, its side (1 for right);
+                             ``gathered_take``        ``gathered_take`` from setup takes both as setup takes the
+                                                      reference
+setup to partition           ``record_count[23:0]``   reference records that setup has written into the vertex buffer
+setup to partition           ``pass_rec_valid``,      in the second pass, one record (``ref_rec_t`` layout), always
+                             ``pass_rec[195:0]``      taken into the record queue
+partition to setup           ``pass_rec_taken[23:0]`` records that partition has taken into its pipeline in the pass;
+                                                      setup sends record ``j`` only while ``j`` is below this plus 4
 reader to fetch              ``used_count[23:0]``     references of the pass that the reader has finished with
 fetch to axi_rd              ``ar_valid/ready``,      read burst
                              ``ar_addr[39:0]``,
@@ -681,8 +743,8 @@ fetch to buffers             ``ref_wr_en``,           write of a slot; writes al
                              ``vtx_wr_en``,
                              ``vtx_wr_slot[8:0]``,
                              ``vtx_wr_data[287:0]``
-setup to vertex buffer       ``rec_wr_req``,          write of a reference record, ``rec_wr_gnt`` in the same cycle
-                             ``rec_wr_slot[8:0]``,    when fetch does not write
+setup to vertex buffer       ``rec_wr_req``,          write of a reference record of a node that fits the buffers,
+                             ``rec_wr_slot[8:0]``,    ``rec_wr_gnt`` in the same cycle when fetch does not write
                              ``rec_wr_data[195:0]``,
                              ``rec_wr_gnt``
 reader to buffers            ``rd_req``, ``rd_slot``, read by setup (reader 0) or partition (reader 1); ``rd_gnt`` in the

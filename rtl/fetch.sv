@@ -4,7 +4,8 @@ module fetch
   import sbvh_pkg::*;
 #(
   parameter int INDEX_DEPTH = 48,
-  parameter int PENDING_DEPTH = 64,
+  parameter int PENDING_DEPTH = 128,
+  parameter int BINNING_WINDOW = 64,
   parameter int MAX_BURSTS = 32,
   parameter int FLAG_DEPTH = 8
 ) (
@@ -24,6 +25,7 @@ module fetch
   output logic [23:0]   avail_count,
   input  logic [23:0]   used_count,
   output logic          gathered,
+  output logic          gathered_side,
   input  logic          gathered_take,
 
   // read bursts
@@ -81,8 +83,10 @@ module fetch
   logic [24:0]              slots_ahead;
   logic                     slot_ok;
   logic [INDEX_BITS-1:0]    index_reserved;
+  logic                     index_hold;
   logic                     index_ok;
   logic [PENDING_BITS-1:0]  window;
+  logic [PENDING_BITS:0]    window_limit;
   logic                     window_ok;
   logic                     list_want;
 
@@ -127,6 +131,7 @@ module fetch
   logic [287:0]             write_data;
 
   logic [1:0]               split_axis;
+  grid_axis_t               split_grid;
   logic                     class1_valid;
   logic [31:0]              class1_index;
   logic [8:0]               class1_slot;
@@ -139,11 +144,19 @@ module fetch
   logic [8:0]               class2_slot;
   logic [28:0]              class2_min;
   logic [28:0]              class2_max;
+  logic [12:0]              class2_min_low;
+  logic [12:0]              class2_max_low;
   logic [2:0]               class2_entry;
   logic [2:0]               class2_exit;
   logic                     class2_needs;
+  logic [15:0]              class2_low;
+  logic [15:0]              class2_high;
+  logic [15:0]              class2_top;
+  logic [16:0]              class2_middle;
+  logic                     class2_side;
 
   logic                     pending_head;
+  logic                     pending_side;
   logic                     pending_empty;
   logic                     pending_full;
   logic [PENDING_BITS-1:0]  pending_count;
@@ -166,8 +179,11 @@ module fetch
   assign list_remaining = desc.ref_count - list_next;
   assign list_page_beats = 8'd128 - {1'b0, list_addr[11:5]};
 
+  // The second pass of a spatial split reads the list in bursts of 8, so
+  // that its index entries, held for every list beat in flight, are taken
+  // in smaller steps.
   always_comb begin
-    list_beats = 5'd16;
+    list_beats = (pass && decision.spatial) ? 5'd8 : 5'd16;
     if (list_remaining < 24'(list_beats)) begin
       list_beats = 5'(list_remaining);
     end
@@ -182,11 +198,18 @@ module fetch
   // waits. Pending queue: every reference between the read and avail_count.
   // Responses return in order, so a list beat also waits behind the
   // gathers issued before it. At a read latency of 40 an entry is held for
-  // about 49 + 2 x 48 cycles, and 48 entries just keep R busy.
+  // about 49 + 2 x 48 cycles, and 48 entries just keep R busy. The second
+  // pass of an object split gathers nothing, so its list beats hold no
+  // entry. A reference of the second pass also waits in the window behind
+  // the gathered triangles ahead of it and until setup takes its flag, so
+  // that window is larger than the binning pass's.
+  assign index_hold = !pass || decision.spatial;
   assign slots_ahead = {1'b0, list_next - used_count} + 25'(list_beats);
   assign slot_ok = (slots_ahead <= 25'(SLOTS));
-  assign index_ok = (({1'b0, index_reserved} + (INDEX_BITS+1)'(list_beats)) <= (INDEX_BITS+1)'(INDEX_DEPTH));
-  assign window_ok = (({1'b0, window} + (PENDING_BITS+1)'(list_beats)) <= (PENDING_BITS+1)'(PENDING_DEPTH));
+  assign index_ok = !index_hold
+                 || (({1'b0, index_reserved} + (INDEX_BITS+1)'(list_beats)) <= (INDEX_BITS+1)'(INDEX_DEPTH));
+  assign window_limit = pass ? (PENDING_BITS+1)'(PENDING_DEPTH) : (PENDING_BITS+1)'(BINNING_WINDOW);
+  assign window_ok = (({1'b0, window} + (PENDING_BITS+1)'(list_beats)) <= window_limit);
   assign list_want = active && !error && (list_remaining != '0) && slot_ok && index_ok && window_ok;
 
   // choose the next burst, gathers first
@@ -328,8 +351,8 @@ module fetch
       window <= '0;
     end else begin
       index_reserved <= index_reserved
-                      + (take_list ? INDEX_BITS'(list_beats) : '0)
-                      - INDEX_BITS'(class2_valid && !class2_needs)
+                      + ((take_list && index_hold) ? INDEX_BITS'(list_beats) : '0)
+                      - INDEX_BITS'(class2_valid && !class2_needs && index_hold)
                       - INDEX_BITS'(next_load);
       window <= window
               + (take_list ? PENDING_BITS'(list_beats) : '0)
@@ -402,6 +425,14 @@ module fetch
   // Only a straddler of a spatial split needs its triangle in pass 1.
   assign split_axis = (decision.axis == 2'd3) ? 2'd0 : decision.axis;
 
+  // hold the grid of the split axis
+  // The decision and the grid stay fixed through the pass, so the axis
+  // multiplexer is kept out of the cycle of the conversion. The first list
+  // beat arrives long after the pass starts.
+  always_ff @(posedge clk) begin
+    split_grid <= grid[split_axis];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       class1_valid <= 1'b0;
@@ -423,26 +454,28 @@ module fetch
 
   fp_to_grid u_grid_min (
     .value    (class1_min),
-    .grid     (grid[split_axis]),
+    .grid     (split_grid),
     .round_up (1'b0),
     .q        (grid_min)
   );
 
   fp_to_grid u_grid_max (
     .value    (class1_max),
-    .grid     (grid[split_axis]),
+    .grid     (split_grid),
     .round_up (1'b1),
     .q        (grid_max)
   );
 
   // Register the grid values before the clamp, which would not fit in the
-  // cycle of the conversion. Bits below the bin are not needed.
+  // cycle of the conversion.
   always_ff @(posedge clk) begin
     if (class1_valid) begin
       class2_index <= class1_index;
       class2_slot <= class1_slot;
       class2_min <= grid_min[41:13];
       class2_max <= grid_max[41:13];
+      class2_min_low <= grid_min[12:0];
+      class2_max_low <= grid_max[12:0];
     end
   end
 
@@ -453,17 +486,27 @@ module fetch
   assign class2_needs = !pass
                      || (decision.spatial && (class2_entry < decision.plane) && (decision.plane <= class2_exit));
 
+  // find the side of a reference that is not gathered in pass 1
+  // The conversion is setup's own, so the bins are those that partition
+  // would find in a record: the entry bin for a spatial split, the centroid
+  // bin for an object split.
+  assign class2_low = class2_min[28] ? 16'd0 : ((class2_min[27:3] != '0) ? 16'hffff : {class2_min[2:0], class2_min_low});
+  assign class2_high = class2_max[28] ? 16'd0 : ((class2_max[27:3] != '0) ? 16'hffff : {class2_max[2:0], class2_max_low});
+  assign class2_top = (class2_high < class2_low) ? class2_low : class2_high;
+  assign class2_middle = {1'b0, class2_low} + {1'b0, class2_top};
+  assign class2_side = decision.spatial ? (class2_entry >= decision.plane) : (class2_middle[16:14] >= decision.plane);
+
   // pending queue in reference order
   fifo #(
-    .WIDTH (1),
+    .WIDTH (2),
     .DEPTH (PENDING_DEPTH)
   ) u_pending (
     .clk       (clk),
     .rst       (pass_clear),
     .push      (class2_valid),
-    .push_data (class2_needs),
+    .push_data ({class2_side, class2_needs}),
     .pop       (avail_step),
-    .head      (pending_head),
+    .head      ({pending_side, pending_head}),
     .empty     (pending_empty),
     .full      (pending_full),
     .count     (pending_count)
@@ -486,19 +529,19 @@ module fetch
     end
   end
 
-  // pass on the gather flag of every reference of the second pass
-  // Setup takes the flags in reference order as its reference reads are
-  // granted, and learns from them which references have a triangle.
+  // pass on the gather flag and side of every reference of the second pass
+  // Setup takes them in reference order, reads and converts only the
+  // references with a triangle, and sends the side of the others.
   fifo #(
-    .WIDTH (1),
+    .WIDTH (2),
     .DEPTH (FLAG_DEPTH)
   ) u_flag (
     .clk       (clk),
     .rst       (pass_clear),
     .push      (avail_step && pass),
-    .push_data (pending_head),
+    .push_data ({pending_side, pending_head}),
     .pop       (gathered_take),
-    .head      (gathered),
+    .head      ({gathered_side, gathered}),
     .empty     (flag_empty),
     .full      (flag_full),
     .count     (flag_count)
@@ -561,7 +604,7 @@ module fetch
 
   // The queue counts and unused descriptor fields are not needed here.
   logic unused_inputs;
-  assign unused_inputs = ^{tag_full, index_count, pending_count, flag_count, gather_sum[1:0], grid_min[12:0], grid_max[12:0], desc.tag, desc.right_addr, desc.left_addr,
+  assign unused_inputs = ^{tag_full, index_count, pending_count, flag_count, gather_sum[1:0], class2_middle[13:0], desc.tag, desc.right_addr, desc.left_addr,
                            desc.node_max, desc.node_min, decision.status, decision.leaf,
                            decision.left_count, decision.right_count, decision.cost,
                            decision.left_box, decision.right_box, r_resp[0]};

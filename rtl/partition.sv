@@ -36,6 +36,10 @@ module partition
   input  logic                 rec_rd_data_valid,
   input  logic [195:0]         rec_rd_data,
 
+  input  logic                 pass_rec_valid,
+  input  logic [195:0]         pass_rec,
+  output logic [23:0]          pass_rec_taken,
+
   output logic                 stg_wr_en,
   output logic                 stg_wr_buf,
   output logic [5:0]           stg_wr_index,
@@ -52,6 +56,8 @@ module partition
 );
 
   localparam int DEPTH = 4;
+  localparam int REF_ENTRIES = 8;
+  localparam int REF_BITS = $clog2(REF_ENTRIES);
   localparam int COUNT = 16;
   localparam fp32_t FP_POS_INF = 32'h7f80_0000;
   localparam fp32_t FP_NEG_INF = 32'hff80_0000;
@@ -152,6 +158,7 @@ module partition
   logic [9:0]        base_cost;
   grid_t             node_grid;
   logic [COUNT-1:0]  node_last;
+  logic              large_node;
   logic [39:0]       next_left_addr;
   logic [39:0]       next_right_addr;
 
@@ -173,6 +180,7 @@ module partition
     base_cost <= decision.cost[9:0];
     node_grid <= grid;
     node_last <= COUNT'(ref_count - 24'd1);
+    large_node <= (ref_count > 24'(SLOTS));
   end
 
   logic [9:0]  plane_cell;
@@ -248,7 +256,8 @@ module partition
 
   // record reads
   // Records are read ahead of the pipeline, and only once setup has
-  // written them.
+  // written them. In the second pass of a large node setup sends them
+  // instead, within the credit that pass_rec_taken returns.
   logic [COUNT-1:0] rec_next;
   logic [COUNT-1:0] rec_next_plus;
   logic [COUNT-1:0] rec_remaining;
@@ -257,6 +266,8 @@ module partition
   logic [1:0]       rec_arrive;
   logic [DEPTH-1:0] rec_have;
   logic [COUNT-1:0] popped;
+  logic [COUNT-1:0] arrived;
+  logic             rec_arriving;
   logic [1:0]       rec_head;
   logic             rec_taken;
   logic             rec_more;
@@ -270,6 +281,7 @@ module partition
   assign rec_head = popped[1:0];
   assign pop = reading && up_advance && rec_have[rec_head];
   assign rec_taken = rec_rd_req && rec_rd_gnt;
+  assign rec_arriving = large_node ? pass_rec_valid : rec_rd_data_valid;
   assign rec_outstanding_after = rec_outstanding + 3'(rec_taken) - 3'(pop);
   assign rec_more = rec_taken ? (rec_remaining > COUNT'(1)) : (rec_remaining != '0);
   assign rec_available = rec_taken ? (24'(rec_next_plus) < avail_count) : (24'(rec_next) < avail_count);
@@ -278,7 +290,7 @@ module partition
     if (pass_clear) begin
       rec_rd_req <= 1'b0;
     end else begin
-      rec_rd_req <= reading && rec_more && rec_available && (rec_outstanding_after < 3'(DEPTH));
+      rec_rd_req <= reading && !large_node && rec_more && rec_available && (rec_outstanding_after < 3'(DEPTH));
     end
   end
 
@@ -300,6 +312,7 @@ module partition
     if (pass_clear || part_start) begin
       rec_outstanding <= 3'd0;
       popped <= '0;
+      arrived <= '0;
       rec_arrive <= 2'd0;
       rec_have <= '0;
     end else begin
@@ -307,11 +320,12 @@ module partition
       if (pop) begin
         popped <= popped + COUNT'(1);
       end
-      if (rec_rd_data_valid) begin
+      if (rec_arriving) begin
+        arrived <= arrived + COUNT'(1);
         rec_arrive <= rec_arrive + 2'd1;
       end
       for (int i = 0; i < DEPTH; i++) begin
-        if (rec_rd_data_valid && rec_arrive == 2'(i)) begin
+        if (rec_arriving && rec_arrive == 2'(i)) begin
           rec_have[i] <= 1'b1;
         end else if (pop && rec_head == 2'(i)) begin
           rec_have[i] <= 1'b0;
@@ -320,8 +334,10 @@ module partition
     end
   end
 
+  assign pass_rec_taken = 24'(popped);
+
   // classify an arriving record on the split axis
-  assign arriving = rec_rd_data;
+  assign arriving = large_node ? pass_rec : rec_rd_data;
 
   always_comb begin
     logic [2:0] entry_bin;
@@ -351,7 +367,7 @@ module partition
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((rec_rd_data_valid & (rec_arrive == 2'(i))) | rst),
+      .enable      ((rec_arriving & (rec_arrive == 2'(i))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -368,33 +384,40 @@ module partition
   // reference reads
   // A reference is read only for an item that is already in the pipeline,
   // and waits in the reference queue for the intersection stage. Its slot
-  // is then finished with, because the item's record was read first.
+  // is then finished with, because the item's record was read first. In the
+  // second pass a record arrives well ahead of its item, so the read may go
+  // as soon as the record is in, which gives the reads room to fall behind
+  // fetch's writes of the same banks and catch up.
   logic [COUNT-1:0] ref_next;
   logic [COUNT-1:0] ref_next_plus;
   logic [COUNT-1:0] ref_remaining;
-  logic [2:0]       ref_outstanding;
-  logic [2:0]       ref_outstanding_after;
-  logic [1:0]       ref_arrive;
-  logic [1:0]       ref_head;
-  logic [DEPTH-1:0] ref_have;
+  logic [REF_BITS:0]      ref_outstanding;
+  logic [REF_BITS:0]      ref_outstanding_after;
+  logic [REF_BITS:0]      ref_limit;
+  logic [REF_BITS-1:0]    ref_arrive;
+  logic [REF_BITS-1:0]    ref_head;
+  logic [REF_ENTRIES-1:0] ref_have;
   logic             ref_taken;
   logic             ref_more;
   logic             ref_available;
+  logic [COUNT-1:0] ref_known;
   logic             ref_pop;
-  logic [255:0]     ref_entry [DEPTH];
+  logic [255:0]     ref_entry [REF_ENTRIES];
   logic [255:0]     head_ref;
 
   assign ref_taken = ref_rd_req && ref_rd_gnt;
-  assign ref_outstanding_after = ref_outstanding + 3'(ref_taken) - 3'(ref_pop);
+  assign ref_outstanding_after = ref_outstanding + (REF_BITS+1)'(ref_taken) - (REF_BITS+1)'(ref_pop);
+  assign ref_limit = large_node ? (REF_BITS+1)'(REF_ENTRIES) : (REF_BITS+1)'(DEPTH);
   assign ref_more = ref_taken ? (ref_remaining > COUNT'(1)) : (ref_remaining != '0);
-  assign ref_available = ref_taken ? (ref_next_plus < popped) : (ref_next < popped);
+  assign ref_known = large_node ? arrived : popped;
+  assign ref_available = ref_taken ? (ref_next_plus < ref_known) : (ref_next < ref_known);
   assign used_count = 24'(ref_next);
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear) begin
       ref_rd_req <= 1'b0;
     end else begin
-      ref_rd_req <= reading && ref_more && ref_available && (ref_outstanding_after < 3'(DEPTH));
+      ref_rd_req <= reading && ref_more && ref_available && (ref_outstanding_after < ref_limit);
     end
   end
 
@@ -414,35 +437,35 @@ module partition
 
   always_ff @(posedge unit_clk) begin
     if (pass_clear || part_start) begin
-      ref_outstanding <= 3'd0;
-      ref_arrive <= 2'd0;
-      ref_head <= 2'd0;
+      ref_outstanding <= '0;
+      ref_arrive <= '0;
+      ref_head <= '0;
       ref_have <= '0;
     end else begin
       ref_outstanding <= ref_outstanding_after;
       if (ref_rd_data_valid) begin
-        ref_arrive <= ref_arrive + 2'd1;
+        ref_arrive <= ref_arrive + REF_BITS'(1);
       end
       if (ref_pop) begin
-        ref_head <= ref_head + 2'd1;
+        ref_head <= ref_head + REF_BITS'(1);
       end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (ref_rd_data_valid && ref_arrive == 2'(i)) begin
+      for (int i = 0; i < REF_ENTRIES; i++) begin
+        if (ref_rd_data_valid && ref_arrive == REF_BITS'(i)) begin
           ref_have[i] <= 1'b1;
-        end else if (ref_pop && ref_head == 2'(i)) begin
+        end else if (ref_pop && ref_head == REF_BITS'(i)) begin
           ref_have[i] <= 1'b0;
         end
       end
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_ref_entry
+  for (genvar i = 0; i < REF_ENTRIES; i++) begin : g_ref_entry
     logic         entry_clk;
     logic [255:0] entry;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((ref_rd_data_valid & (ref_arrive == 2'(i))) | rst),
+      .enable      ((ref_rd_data_valid & (ref_arrive == REF_BITS'(i))) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -1217,5 +1240,14 @@ module partition
 
   assign child_min = union_min;
   assign child_max = union_max;
+
+  // check that an arriving record finds its queue entry free
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (rec_arriving) begin
+        assert (!rec_have[rec_arrive]);
+      end
+    end
+  end
 
 endmodule

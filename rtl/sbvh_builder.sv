@@ -299,6 +299,7 @@ module sbvh_builder
   logic [8:0]   vtx_wr_slot;
   logic [287:0] vtx_wr_data;
   logic         gathered;
+  logic         gathered_side;
   logic         gathered_take;
 
   // Partition is the reader from its pass start to the next binning pass
@@ -317,6 +318,7 @@ module sbvh_builder
     .avail_count (avail_count),
     .used_count  (used_count),
     .gathered      (gathered),
+    .gathered_side (gathered_side),
     .gathered_take (gathered_take),
     .ar_valid    (ar_valid),
     .ar_ready    (ar_ready),
@@ -359,12 +361,16 @@ module sbvh_builder
     .rd_data       (ref_rd_data)
   );
 
-  // Reference records from setup to partition
+  // Reference records from setup to partition, through the vertex buffer
+  // for a node that fits it and directly in the second pass of a large node
   logic         rec_wr_req;
   logic [8:0]   rec_wr_slot;
   logic [195:0] rec_wr_data;
   logic         rec_wr_gnt;
   logic [23:0]  record_count;
+  logic         pass_rec_valid;
+  logic [195:0] pass_rec;
+  logic [23:0]  pass_rec_taken;
 
   vertex_buffer u_vertex_buffer (
     .clk           (core_clk),
@@ -408,6 +414,7 @@ module sbvh_builder
     .avail_count       (avail_count),
     .used_count        (setup_used_count),
     .gathered          (gathered),
+    .gathered_side     (gathered_side),
     .gathered_take     (gathered_take),
     .ref_rd_req        (ref_rd_req[0]),
     .ref_rd_slot       (ref_rd_slot[0]),
@@ -429,7 +436,10 @@ module sbvh_builder
     .rec_wr_slot       (rec_wr_slot),
     .rec_wr_data       (rec_wr_data),
     .rec_wr_gnt        (rec_wr_gnt),
-    .record_count      (record_count)
+    .record_count      (record_count),
+    .pass_rec_valid    (pass_rec_valid),
+    .pass_rec          (pass_rec),
+    .pass_rec_taken    (pass_rec_taken)
   );
 
   // Plane dispatcher
@@ -553,6 +563,9 @@ module sbvh_builder
     .rec_rd_gnt        (vtx_rd_gnt[1]),
     .rec_rd_data_valid (vtx_rd_data_valid[1]),
     .rec_rd_data       (vtx_rd_data[195:0]),
+    .pass_rec_valid    (pass_rec_valid),
+    .pass_rec          (pass_rec),
+    .pass_rec_taken    (pass_rec_taken),
     .stg_wr_en         (stg_wr_en),
     .stg_wr_buf        (stg_wr_buf),
     .stg_wr_index      (stg_wr_index),

@@ -23,6 +23,7 @@ module setup
   input  logic [23:0]   avail_count,
   output logic [23:0]   used_count,
   input  logic          gathered,
+  input  logic          gathered_side,
   output logic          gathered_take,
 
   // reference buffer reader
@@ -52,10 +53,17 @@ module setup
   output logic [8:0]    rec_wr_slot,
   output logic [195:0]  rec_wr_data,
   input  logic          rec_wr_gnt,
-  output logic [23:0]   record_count
+  output logic [23:0]   record_count,
+
+  // reference records straight to partition in the second pass
+  output logic          pass_rec_valid,
+  output logic [195:0]  pass_rec,
+  input  logic [23:0]   pass_rec_taken
 );
 
-  localparam int RECORDS = 3;
+  localparam int RECORDS = 4;
+  localparam int RAW_REFS = 4;
+  localparam int PASS_CREDITS = 4;
 
   localparam logic signed [41:0] GRID_TOP = 42'sd65535;
   localparam logic signed [41:0] VERTEX_LOW = -42'sd131072;
@@ -99,18 +107,27 @@ module setup
   logic [1:0]           part_axis;
   logic                 clear;
 
-  // buffered reads, two references deep
-  fp32_t [5:0]          raw_bounds [2];
+  // buffered reads, four references and two triangles deep
+  fp32_t [5:0]          raw_bounds [RAW_REFS];
   fp32_t [8:0]          raw_vertex [2];
-  logic [1:0]           ref_reserved;
-  logic [1:0]           ref_full;
+  logic [RAW_REFS-1:0]  ref_reserved;
+  logic [RAW_REFS-1:0]  ref_full;
   logic [1:0]           vtx_reserved;
   logic [1:0]           vtx_full;
-  logic [1:0]           needs;
-  logic [1:0]           needs_next;
-  logic                 ref_return;
+  logic [RAW_REFS-1:0]  needs;
+  logic [RAW_REFS-1:0]  needs_next;
+  logic [RAW_REFS-1:0]  side;
+  logic [RAW_REFS-1:0]  side_next;
+  logic [1:0]           ref_req_entry;
+  logic [1:0]           ref_return_q1;
+  logic [1:0]           ref_return_q2;
+  logic                 ref_step;
+  logic                 pass_step;
   logic                 vtx_return_q1;
   logic                 vtx_return_q2;
+  logic                 vtx_alloc;
+  logic                 vtx_alloc_next;
+  logic                 vtx_conv;
   logic [23:0]          ref_index;
   logic [23:0]          vtx_index;
   logic                 ref_granted;
@@ -119,10 +136,13 @@ module setup
   logic                 vtx_step;
   logic [23:0]          ref_index_next;
   logic [23:0]          vtx_index_next;
-  logic [1:0]           release_raw;
-  logic [1:0]           ref_reserved_next;
-  logic [1:0]           ref_full_next;
-  logic [1:0]           ref_filled;
+  logic [RAW_REFS-1:0]  release_ref;
+  logic [1:0]           release_vtx;
+  logic [RAW_REFS-1:0]  ref_reserved_next;
+  logic [RAW_REFS-1:0]  ref_full_next;
+  logic [RAW_REFS-1:0]  ref_filled;
+  logic [1:0]           ref_entry_next;
+  logic                 ref_room;
   logic [1:0]           vtx_filled;
   logic [1:0]           vtx_reserved_next;
   logic [1:0]           vtx_full_next;
@@ -135,12 +155,14 @@ module setup
   logic                 conv_short;
   logic                 conv_last;
   logic [1:0]           conv_axis;
-  logic                 conv_raw;
+  logic [1:0]           conv_raw;
+  logic                 conv_vtx;
   logic [1:0]           conv_slot;
-  logic                 next_raw;
+  logic [1:0]           next_raw;
   logic                 conv_start;
   logic [1:0]           record_tail;
   logic [1:0]           record_head;
+  logic [1:0]           record_last;
   logic                 record_room;
   scaled_t [4:0]        scaled_next;
   fp32_t [4:0]          conv_value;
@@ -181,6 +203,15 @@ module setup
   logic                 write_done;
   logic                 last_write;
   ref_rec_t             write_rec;
+  logic [RECORDS-1:0]   completing;
+  logic [RECORDS-1:0]   side_only;
+  logic [RECORDS-1:0]   record_side;
+  logic [23:0]          pass_taken_q;
+  logic                 push_credit;
+  logic                 push_ready;
+  logic                 push;
+  axis_rec_t [2:0]      push_axis;
+  ref_rec_t             push_rec;
 
   // node grid, from the converters while no pass runs
   grid_calc u_grid (
@@ -204,7 +235,7 @@ module setup
   assign clear = rst | pass_start | pass_abort;
   assign take = plane_valid & plane_ready;
   assign last_take = take & (emit_axis == 2'd2) & (emitted + 24'd1 == total);
-  assign write_done = rec_wr_req & rec_wr_gnt;
+  assign write_done = second_pass ? push : (rec_wr_req & rec_wr_gnt);
   assign last_write = write_done & (record_count + 24'd1 == total);
 
   always_ff @(posedge clk) begin
@@ -232,32 +263,51 @@ module setup
 
   // reads of the next references, while a raw entry is free
   // In the second pass only a straddler of a spatial split has its
-  // triangle in the buffer. Its flag comes from fetch with the reference,
-  // and the vertex read of a reference without one is skipped.
+  // triangle in the buffer, and only such a reference is read and
+  // converted. Fetch passes its flag and, for the others, the side of the
+  // split that its own conversion found. Each reference takes a raw entry
+  // in order, and one without a triangle fills it at once with no read.
   assign ref_granted = ref_rd_req & ref_rd_gnt;
   assign vtx_granted = vtx_rd_req & vtx_rd_gnt;
   assign vtx_step = vtx_granted | vtx_skip;
-  assign ref_index_next = ref_index + {23'd0, ref_granted};
+  assign pass_step = second_pass & running & (ref_index < total) & (ref_index < avail_count)
+                   & ~ref_reserved[ref_index[1:0]] & (~ref_rd_req | ref_rd_gnt);
+  assign ref_step = second_pass ? pass_step : ref_granted;
+  assign ref_index_next = ref_index + {23'd0, ref_step};
   assign vtx_index_next = vtx_index + {23'd0, vtx_step};
-  assign gathered_take = ref_granted & second_pass;
+  assign gathered_take = pass_step;
 
-  for (genvar e = 0; e < 2; e++) begin : g_raw_state
-    assign release_raw[e] = conv_start & (next_raw == e[0]);
-    assign needs_next[e] = ~second_pass | ((ref_granted & (ref_index[0] == e[0])) ? gathered : needs[e]);
-    assign ref_reserved_next[e] = (ref_reserved[e] | (ref_granted & (ref_index[0] == e[0]))) & ~release_raw[e];
-    assign vtx_reserved_next[e] = (vtx_reserved[e] | (vtx_step & (vtx_index[0] == e[0]))) & ~release_raw[e];
-    assign ref_filled[e] = ref_full[e] | (ref_rd_data_valid & (ref_return == e[0]));
-    assign vtx_filled[e] = vtx_full[e] | (vtx_rd_data_valid & (vtx_return_q2 == e[0]))
-                         | (vtx_skip & (vtx_index[0] == e[0]));
-    assign ref_full_next[e] = ref_filled[e] & ~release_raw[e];
-    assign vtx_full_next[e] = vtx_filled[e] & ~release_raw[e];
+  for (genvar e = 0; e < RAW_REFS; e++) begin : g_ref_state
+    logic taken;
+    assign taken = ref_step & (ref_index[1:0] == 2'(e));
+    assign release_ref[e] = conv_start & (next_raw == 2'(e));
+    assign needs_next[e] = ~second_pass | (taken ? gathered : needs[e]);
+    assign side_next[e] = taken ? gathered_side : side[e];
+    assign ref_reserved_next[e] = (ref_reserved[e] | taken) & ~release_ref[e];
+    assign ref_filled[e] = ref_full[e] | (ref_rd_data_valid & (ref_return_q2 == 2'(e)));
+    assign ref_full_next[e] = (ref_filled[e] | (pass_step & taken & ~gathered)) & ~release_ref[e];
   end
 
-  // In the second pass a vertex read follows the read of its reference,
-  // which brings the flag.
+  // Only a reference with a triangle takes a vertex entry, so a reference
+  // without one in the second pass does not hold back the next triangle.
+  assign vtx_alloc_next = vtx_alloc ^ vtx_granted;
+
+  for (genvar e = 0; e < 2; e++) begin : g_vertex_state
+    assign release_vtx[e] = conv_start & needs[next_raw] & (vtx_conv == e[0]);
+    assign vtx_reserved_next[e] = (vtx_reserved[e] | (vtx_granted & (vtx_alloc == e[0]))) & ~release_vtx[e];
+    assign vtx_filled[e] = vtx_full[e] | (vtx_rd_data_valid & (vtx_return_q2 == e[0]));
+    assign vtx_full_next[e] = vtx_filled[e] & ~release_vtx[e];
+  end
+
+  // The binning pass reads two references ahead of the conversion, which its
+  // rate needs, and the second pass four.
+  assign ref_entry_next = ref_index_next[1:0];
+  assign ref_room = ~ref_reserved_next[ref_entry_next] & (second_pass | ~ref_reserved_next[ref_entry_next ^ 2'd2]);
+
+  // In the second pass a vertex read follows the step of its reference,
+  // which takes the flag.
   assign vtx_in_order = ~second_pass | (vtx_index_next < ref_index_next);
-  assign vtx_wanted = running & (vtx_index_next < total) & (vtx_index_next < avail_count) & vtx_in_order
-                    & ~vtx_reserved_next[vtx_index_next[0]];
+  assign vtx_wanted = running & (vtx_index_next < total) & (vtx_index_next < avail_count) & vtx_in_order;
 
   // The request waits one cycle after the pass starts, so that the slot
   // count of the previous pass is never used.
@@ -272,54 +322,58 @@ module setup
       vtx_rd_slot <= '0;
       ref_reserved <= '0;
       vtx_reserved <= '0;
+      vtx_alloc <= 1'b0;
       ref_full <= '0;
       vtx_full <= '0;
       needs <= '0;
-      ref_return <= 1'b0;
+      side <= '0;
+      ref_req_entry <= 2'd0;
     end else begin
       ref_index <= ref_index_next;
       vtx_index <= vtx_index_next;
-      ref_rd_req <= running & (ref_index_next < total) & (ref_index_next < avail_count)
-                  & ~ref_reserved_next[ref_index_next[0]];
-      vtx_rd_req <= vtx_wanted & needs_next[vtx_index_next[0]];
-      vtx_skip <= vtx_wanted & ~needs_next[vtx_index_next[0]];
-      ref_rd_slot <= ref_index_next[8:0];
+      if (second_pass) begin
+        ref_rd_req <= (ref_rd_req & ~ref_rd_gnt) | (pass_step & gathered);
+        if (pass_step) begin
+          ref_rd_slot <= ref_index[8:0];
+          ref_req_entry <= ref_index[1:0];
+        end
+      end else begin
+        ref_rd_req <= running & (ref_index_next < total) & (ref_index_next < avail_count) & ref_room;
+        ref_rd_slot <= ref_index_next[8:0];
+        ref_req_entry <= ref_entry_next;
+      end
+      vtx_rd_req <= vtx_wanted & needs_next[vtx_index_next[1:0]] & ~vtx_reserved_next[vtx_alloc_next];
+      vtx_skip <= vtx_wanted & ~needs_next[vtx_index_next[1:0]];
       vtx_rd_slot <= vtx_index_next[8:0];
       ref_reserved <= ref_reserved_next;
       vtx_reserved <= vtx_reserved_next;
+      vtx_alloc <= vtx_alloc_next;
       ref_full <= ref_full_next;
       vtx_full <= vtx_full_next;
       needs <= needs_next;
-      ref_return <= ref_return ^ ref_rd_data_valid;
+      side <= side_next;
     end
   end
 
-  // follow vertex reads to their raw entry
+  // follow reads to their raw entries
   always_ff @(posedge clk) begin
-    vtx_return_q1 <= vtx_index[0];
+    ref_return_q1 <= ref_req_entry;
+    ref_return_q2 <= ref_return_q1;
+    vtx_return_q1 <= vtx_alloc;
     vtx_return_q2 <= vtx_return_q1;
   end
 
   // capture returned reads, or the node bounds for the grid
   // Each raw entry has its own clock gate in place of a load multiplexer.
-  for (genvar e = 0; e < 2; e++) begin : g_raw
+  for (genvar e = 0; e < RAW_REFS; e++) begin : g_raw_bounds
     logic         bounds_clk;
-    logic         vertex_clk;
     fp32_t [5:0]  bounds;
-    fp32_t [8:0]  vertex;
 
     clock_gate u_bounds_gate (
       .clk         (clk),
-      .enable      ((ref_rd_data_valid & (ref_return == e[0])) | (grid_start & (e == 0)) | rst),
+      .enable      ((ref_rd_data_valid & (ref_return_q2 == 2'(e))) | (grid_start & (e == 0)) | rst),
       .test_enable (scan_en),
       .gated_clk   (bounds_clk)
-    );
-
-    clock_gate u_vertex_gate (
-      .clk         (clk),
-      .enable      ((vtx_rd_data_valid & (vtx_return_q2 == e[0])) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (vertex_clk)
     );
 
     always_ff @(posedge bounds_clk) begin
@@ -330,22 +384,37 @@ module setup
       end
     end
 
+    assign raw_bounds[e] = bounds;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_raw_vertex
+    logic         vertex_clk;
+    fp32_t [8:0]  vertex;
+
+    clock_gate u_vertex_gate (
+      .clk         (clk),
+      .enable      ((vtx_rd_data_valid & (vtx_return_q2 == e[0])) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (vertex_clk)
+    );
+
     always_ff @(posedge vertex_clk) begin
       vertex <= vtx_rd_data;
     end
 
-    assign raw_bounds[e] = bounds;
     assign raw_vertex[e] = vertex;
   end
 
   // start a reference once both reads are in and a record entry is free
   // The room comes from registered flags alone, to keep plane_ready off
-  // this path. A reference without its triangle converts the split axis
-  // alone, in one cycle.
+  // this path. A reference of the second pass without its triangle passes
+  // the converter in one cycle on no data, and its record carries only its
+  // side.
   assign record_room = ~held[record_tail];
   assign conv_last = conv_short | (conv_axis == 2'd2);
-  assign conv_start = running & (~conv_valid | conv_last) & ref_filled[next_raw] & vtx_filled[next_raw]
-                    & record_room;
+  assign conv_start = running & (~conv_valid | conv_last) & ref_filled[next_raw]
+                    & (~needs[next_raw] | vtx_filled[vtx_conv]) & record_room;
+  assign record_last = second_pass ? 2'(RECORDS - 1) : 2'(RECORDS - 2);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -353,9 +422,11 @@ module setup
       conv_grid <= 1'b0;
       conv_short <= 1'b0;
       conv_axis <= 2'd0;
-      conv_raw <= 1'b0;
+      conv_raw <= 2'd0;
+      conv_vtx <= 1'b0;
       conv_slot <= 2'd0;
-      next_raw <= 1'b0;
+      next_raw <= 2'd0;
+      vtx_conv <= 1'b0;
       record_tail <= 2'd0;
       used_count <= '0;
     end else if (grid_start) begin
@@ -363,16 +434,18 @@ module setup
       conv_grid <= 1'b1;
       conv_short <= 1'b0;
       conv_axis <= 2'd0;
-      conv_raw <= 1'b0;
+      conv_raw <= 2'd0;
     end else if (conv_start) begin
       conv_valid <= 1'b1;
       conv_grid <= 1'b0;
       conv_short <= second_pass & ~needs[next_raw];
       conv_axis <= (second_pass & ~needs[next_raw]) ? part_axis : 2'd0;
       conv_raw <= next_raw;
+      conv_vtx <= vtx_conv;
       conv_slot <= record_tail;
-      next_raw <= ~next_raw;
-      record_tail <= (record_tail == 2'(RECORDS - 1)) ? 2'd0 : record_tail + 2'd1;
+      next_raw <= next_raw + 2'd1;
+      vtx_conv <= vtx_conv ^ needs[next_raw];
+      record_tail <= (record_tail == record_last) ? 2'd0 : record_tail + 2'd1;
       used_count <= used_count + 24'd1;
     end else if (conv_valid) begin
       conv_valid <= ~conv_last;
@@ -384,9 +457,9 @@ module setup
   // scale the five values of one axis
   assign conv_value[0] = raw_bounds[conv_raw][conv_axis];
   assign conv_value[1] = raw_bounds[conv_raw][3 + conv_axis];
-  assign conv_value[2] = raw_vertex[conv_raw][conv_axis];
-  assign conv_value[3] = raw_vertex[conv_raw][3 + conv_axis];
-  assign conv_value[4] = raw_vertex[conv_raw][6 + conv_axis];
+  assign conv_value[2] = raw_vertex[conv_vtx][conv_axis];
+  assign conv_value[3] = raw_vertex[conv_vtx][3 + conv_axis];
+  assign conv_value[4] = raw_vertex[conv_vtx][6 + conv_axis];
 
   for (genvar c = 0; c < 5; c++) begin : g_scale
     grid_scale u_scale (
@@ -522,10 +595,21 @@ module setup
   logic [RECORDS-1:0] written_now;
   logic [RECORDS-1:0] release_record;
 
+  // In the second pass a record can go to partition in the cycle that
+  // completes it, and is then never marked converted.
   for (genvar r = 0; r < RECORDS; r++) begin : g_release
+    assign completing[r] = valid_s2 & last_s2 & (slot_s2 == 2'(r));
     assign sent_now[r] = take & (emit_axis == 2'd2) & (record_head == 2'(r));
     assign written_now[r] = write_done & (write_head == 2'(r));
-    assign release_record[r] = converted[r] & (~complete[r] | sent_now[r]) & (~unwritten[r] | written_now[r]);
+    assign release_record[r] = (converted[r] & (~complete[r] | sent_now[r]) & (~unwritten[r] | written_now[r]))
+                             | (completing[r] & written_now[r]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (conv_start) begin
+      side_only[record_tail] <= second_pass & ~needs[next_raw];
+      record_side[record_tail] <= side[next_raw];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -541,10 +625,10 @@ module setup
         end else if (release_record[r]) begin
           held[r] <= 1'b0;
         end
-        if (valid_s2 && last_s2 && slot_s2 == 2'(r)) begin
-          converted[r] <= 1'b1;
+        if (completing[r]) begin
+          converted[r] <= ~written_now[r];
           complete[r] <= ~second_pass;
-          unwritten[r] <= keep_records;
+          unwritten[r] <= keep_records & ~written_now[r];
         end else begin
           if (release_record[r]) begin
             converted[r] <= 1'b0;
@@ -571,7 +655,7 @@ module setup
         emit_axis <= (emit_axis == 2'd2) ? 2'd0 : emit_axis + 2'd1;
       end
       if (take && emit_axis == 2'd2) begin
-        record_head <= (record_head == 2'(RECORDS - 1)) ? 2'd0 : record_head + 2'd1;
+        record_head <= (record_head == record_last) ? 2'd0 : record_head + 2'd1;
         emitted <= emitted + 24'd1;
       end
     end
@@ -606,13 +690,15 @@ module setup
   assign bin_rec.ref_box = plane_rec.triangle.ref_box;
 
   // write the oldest converted record into its reference's vertex slot
-  // The record waits in its entry while fetch has the write port.
+  // The record waits in its entry while fetch has the write port. In the
+  // second pass it goes to partition instead, while partition's record
+  // queue has room.
   always_ff @(posedge clk) begin
     if (clear) begin
       write_head <= 2'd0;
       record_count <= '0;
     end else if (write_done) begin
-      write_head <= (write_head == 2'(RECORDS - 1)) ? 2'd0 : write_head + 2'd1;
+      write_head <= (write_head == record_last) ? 2'd0 : write_head + 2'd1;
       record_count <= record_count + 24'd1;
     end
   end
@@ -632,8 +718,73 @@ module setup
     end
   end
 
-  assign rec_wr_req = unwritten[write_head];
+  assign rec_wr_req = unwritten[write_head] & ~second_pass;
   assign rec_wr_slot = record_count[8:0];
   assign rec_wr_data = write_rec;
+
+  // hand records to partition in the second pass
+  // Partition's count of records taken is registered here before use.
+  // The last axis of a record comes from the converter in the cycle that
+  // completes it.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pass_taken_q <= '0;
+    end else begin
+      pass_taken_q <= pass_rec_taken;
+    end
+  end
+
+  assign push_credit = (record_count < pass_taken_q + 24'(PASS_CREDITS));
+  assign push_ready = unwritten[write_head] | completing[write_head];
+  assign push = second_pass & push_ready & push_credit;
+
+  for (genvar a = 0; a < 3; a++) begin : g_push_axis
+    assign push_axis[a] = (valid_s2 && slot_s2 == write_head && axis_s2 == 2'(a)) ? axis_next : record[write_head][a];
+  end
+
+  // A record with only a side puts all its bins below the split plane
+  // (bin 0) or at and above it (bin 7), which partition classifies as the
+  // side.
+  always_comb begin
+    push_rec.wide = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      if (side_only[write_head]) begin
+        push_rec.exit_bin[a] = {3{record_side[write_head]}};
+        push_rec.entry_bin[a] = {3{record_side[write_head]}};
+        push_rec.centroid_bin[a] = {3{record_side[write_head]}};
+      end else begin
+        push_rec.exit_bin[a] = push_axis[a].exit_bin;
+        push_rec.entry_bin[a] = push_axis[a].entry_bin;
+        push_rec.centroid_bin[a] = push_axis[a].centroid_bin;
+      end
+      push_rec.ref_box.lo[a] = push_axis[a].lo;
+      push_rec.ref_box.hi[a] = push_axis[a].hi;
+      push_rec.wide = push_rec.wide | push_axis[a].wide;
+      for (int v = 0; v < 3; v++) begin
+        push_rec.vertex[v][a] = push_axis[a].vertex[v];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pass_rec_valid <= 1'b0;
+    end else begin
+      pass_rec_valid <= push;
+    end
+  end
+
+  logic push_clk;
+
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push | rst),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    pass_rec <= push_rec;
+  end
 
 endmodule
