@@ -108,7 +108,7 @@ check_floorplan: $(CHECK_DB)
 # clock tree, macro clock taps and timing repair behind the tree
 cts: $(RESULTS)/4_cts.odb
 
-CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl scan_shift.tcl report_stage.tcl)
+CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl scan_reorder.tcl scan_shift.tcl report_stage.tcl)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC)
 	$(ORFS) do-cts

@@ -221,6 +221,9 @@ foreach entry $macro_buffers {
   puts [format "macro clock: %-45s pin at %6.1f ps, aimed at %6.1f ps or earlier" $inst_name [clock_arrival $pin fast] $target]
 }
 
+# Order the scan chains by the tree's leaves before any repair.
+source $::env(SBVH_ROOT)/flow/scan_reorder.tcl
+
 # Read the constraints again: behind the tree the port budgets count from the
 # registers' mean arrival, which only the built tree gives. They are read in
 # functional mode, with scan_en held at 0 as sign-off holds it. With scan_en

@@ -26,12 +26,38 @@ proc is_first_stage {inst} {
   return [regexp {(^|[./])meta([$\[]|$)} [$inst getName]]
 }
 
-# collect the scan flops with their places
+# Clock gate that drives a clock net, through any buffers and inverters, or
+# the clock port for ungated registers.
+proc clock_branch {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [clock_branch [$input getNet]]
+        }
+      }
+    }
+    return [$driver getName]
+  }
+  return [$net getName]
+}
+
+# collect the scan flops with their places and clock branches
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set branch [expr {$clock_net eq "NULL" ? "" : [clock_branch $clock_net]}]
+    lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $branch]
   }
 }
 set total [llength $flops]
@@ -58,15 +84,43 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set order [lmap entry [lsort -integer -index 1 $pins] { lindex $entry 0 }]
 
-# Snake each strip: north along its west half, back south along its east half.
+# Order each strip by clock gate branch, so that a scan link joins two flops of
+# one branch. Two branches share only the top of the tree, and the derates on
+# the rest of their clock paths exceed a link's clock-to-QN at the fast corner.
+# Branches go from south to north by mean height, and each one snakes north
+# along the strip's west half and back south along its east half.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set crossings 0
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [lindex $order $i]
   set strip [lindex $strips $i]
-  set half [expr {[llength $strip] / 2}]
-  set west [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 2 [lrange $strip $half end]]
-  set members [lmap entry [concat $west $east] { lindex $entry 0 }]
+  set middle [expr {([lindex $strip 0 1] + [lindex $strip end 1]) / 2}]
+  set groups {}
+  foreach entry $strip {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set ranked {}
+  dict for {branch entries} $groups {
+    set heights [lmap entry $entries { lindex $entry 2 }]
+    lappend ranked [list $branch [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]]
+  }
+  set members {}
+  foreach item [lsort -real -index 1 $ranked] {
+    set entries [dict get $groups [lindex $item 0]]
+    set west {}
+    set east {}
+    foreach entry $entries {
+      if {[lindex $entry 1] < $middle} {
+        lappend west $entry
+      } else {
+        lappend east $entry
+      }
+    }
+    foreach entry [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]] {
+      lappend members [lindex $entry 0]
+    }
+  }
+  incr crossings [expr {[dict size $groups] - 1}]
 
   # Keep the chain from ending on a synchronizer's first stage.
   set last [expr {[llength $members] - 1}]
@@ -115,3 +169,4 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 close $report
 puts "scan stitch: $total flops in $chain_count chains of [expr {$total / $chain_count}] to [expr {($total + $chain_count - 1) / $chain_count}]"
+puts "scan stitch: $crossings links between clock gate branches"
