@@ -656,16 +656,17 @@ core's east edge with no logic behind it (run 007 shows the overflow that
 the other placements gave).
 
 ========================================= ==============================
-Quantity                                  Value (run 012, ``LANES`` = 1)
+Quantity                                  Value (run 016, ``LANES`` = 1)
 ========================================= ==============================
-standard cells after synthesis            176,881 cells
-core at 62%                               312.444 x 206.82 um
+standard cells after synthesis            184,632 cells
+core, frozen                              312.444 x 206.82 um
 die, with a 2.16 um margin                316.764 x 211.14 um
+starting utilization                      64.1% (62.4% at the freeze)
 macro row                                 from the west core edge to the
                                           east core edge
-channel 1 (staging to reference)          18 um
+channel 1 (staging to reference)          26 um
 channels 2, 3 and 5                       12 um
-channel 4 (between the vertex banks)      82.7 um
+channel 4 (between the vertex banks)      74.7 um
 ========================================= ==============================
 
 The outline was set by the utilization, not by the macro row, and was

@@ -41,8 +41,10 @@ export MACRO_MOUTH = 6
 # crossed the column on M6 alone and overflowed above the vertex macros.
 export MACRO_SPARE_CHANNEL = 4
 # Channel 1 takes the pins of both staging macros, about three times as dense as
-# those of a 256x128 macro, besides a reference macro's, so it is 6 um wider.
-export MACRO_CHANNEL_EXTRA = 1 6
+# those of a 256x128 macro, besides a reference macro's, so it is 14 um wider.
+# At 18 um its wires still ran over the upper staging macro's pin edge above
+# the adjusted capacity of the global route.
+export MACRO_CHANNEL_EXTRA = 1 14
 export MACRO_ARRANGEMENT ?= south_row
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -6,6 +6,47 @@
 global_route -start_incremental
 repair_timing -recover_power 100 -verbose
 global_route -end_incremental
+
+# Spread the cells around each gcell edge that is still above its adjusted
+# capacity, so that their nets take other edges when they are routed again.
+# Such edges are single tracks in the densest logic, left after the router has
+# stopped because every edge still has free tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+  set reach [expr {round(3.0 * $dbu)}]
+  set crowded {}
+  foreach marker [$category getAllMarkers] {
+    set box [$marker getBBox]
+    lappend crowded [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set spread {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $crowded {
+      lassign $area x_low y_low x_high y_high
+      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+        lappend spread [$inst getName]
+        break
+      }
+    }
+  }
+  puts "global route: [$category getMarkerCount] edges above the adjusted capacity, spreading [llength $spread] cells around them"
+  global_route -start_incremental
+  set_placement_padding -instances [get_cells $spread] -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances [get_cells $spread] -left 0 -right 0
+
+  # An incremental route that ends clean leaves the old markers in place, so
+  # clear them first: the stop below then counts what this route leaves.
+  odb::dbMarkerCategory_destroy $category
+  global_route -end_incremental
+}
 estimate_parasitics -global_routing
 
 report_wire_length -summary -global_route
@@ -18,7 +59,6 @@ write_def $::env(RESULTS_DIR)/5_1_grt.def
 # Stop on overflow, before detailed routing. The router leaves a marker on every
 # gcell edge whose use exceeds its adjusted capacity, and accepts such a route
 # as long as the edge still has free tracks.
-set block [ord::get_db_block]
 set category [$block findMarkerCategory "Global route"]
 set overflow [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 set report [open $::env(REPORTS_DIR)/5_1_grt_figures.txt a]
