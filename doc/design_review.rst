@@ -199,9 +199,12 @@ C8 are its findings.
        partition read of each reference on two single-port banks allow at
        most 0.67 references a cycle.
      - medium
-     - Read each reference once in that pass and give the data to setup and
-       partition both.
-     - the records change; the bench to print the large node's rate
+     - Fetch finds each reference's side as it converts the split axis,
+       setup converts only the straddlers and hands every record to
+       partition directly, and partition reads each reference once, so
+       only a straddler is read twice, which its two gather beats pay for.
+     - bench run ``large`` (98.5% for the object split, 97.8% of the
+       bound for the spatial split), run 016
    * - C4
      - ``rst_n`` withdraws a result beat that ``res_ready`` has not taken.
      - low

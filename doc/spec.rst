@@ -695,7 +695,11 @@ alone, so that a builder reset drains the port (interface specification,
 Reset).
 
 Scan uses the SDFH flop, which has only an inverted output, in 16 chains
-balanced to within one flop and stitched by placement. ``scan_en`` drives
+balanced to within one flop and stitched by placement. Each chain takes the
+flops of one strip of the die, clock gate branch by branch, and is
+reordered after the clock tree so that neighbours share a clock leaf,
+because a link between branches needs hold buffers at the fast corner.
+``scan_en`` drives
 the SE pin of every clock gate. The scan ports stand in the RTL, with the
 outputs tied low, and the chains are inserted after placement.
 

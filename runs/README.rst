@@ -7,7 +7,7 @@ slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
-wrote it in run 013, and rewrites it on every recorded run.
+wrote it in run 016, and rewrites it on every recorded run.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,33 @@ wrote it in run 013, and rewrites it on every recorded run.
      - 0
      - 0 (router); DRC deck 0 on 141 windows
      - 175,819 logic cells against 170,000
+   * - 014
+     - whole sign-off run at the planned size of 177,000: SIGNOFF FAIL
+       (a stale pending row); size passes
+     - 9a311cd, layout of 012 rebuilt in the frozen outline
+     - +6.8 (sign-off +8.4)
+     - 0
+     - +6.1 (sign-off +6.0)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 175,819 logic cells against 265,500
+   * - 015
+     - detailed route; second pass of large nodes, scan chains by clock
+       branch, channel 1 at 26 um, spreading after global route
+     - ad8e8e2, 4 threads
+     - +9.0 at global route
+     - 0
+     - +7.9 at global route
+     - 1 edge, then 0 after spreading
+     - 0 (router)
+     - 201,667 at global route; 30,838 cells
+   * - 016
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS; the project's
+       checks
+     - c315d07 RTL, ad8e8e2 flow
+     - +11.3 (sign-off +13.9)
+     - 0
+     - +8.6 (sign-off +8.0)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 201,727 placed; 30,838 cells
