@@ -7,7 +7,7 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbv
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model-test cases cases-check bench function early placed-def signoff
+.PHONY: all ci model-test cases cases-check bench function early placed-def signoff release
 
 all: place
 
@@ -53,3 +53,6 @@ signoff: ci-flow views
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# The release bars, on the build that make signoff left. Run it after make signoff.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(REPO)/build/signoff/release

@@ -190,24 +190,39 @@ $(REPO)/doc/congestion.png: $(RESULTS)/5_1_grt.odb $(REPO)/flow/picture.tcl
 
 # hand-off views, one session a corner
 VIEWS_DIR ?= $(REPO)/build/views
-VIEW_SDC := $(FLOW_BUILD)/views/func_views.sdc
+VIEW_WORK := $(FLOW_BUILD)/views
+VIEW_SDC := $(VIEW_WORK)/func_views.sdc
 VIEW_LIBS_slow := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                   $(foreach m,$(MACRO_MASTERS),$(ASAP7_LIB)/$(m).lib)
 VIEW_LIBS_fast := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)) \
                   $(foreach m,$(MACRO_MASTERS),$(ASAP7_LIB)/$(m).lib)
+VIEW_MODE_SDC_func := $(REPO)/constraints/func.sdc
+VIEW_MODE_SDC_shift := $(REPO)/constraints/shift.sdc
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _slow.clock _fast.clock .func.sdc .shift.sdc)
 
-views: $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_DIR)/$(DESIGN).gds
+views: $(VIEW_FILES)
 
 # The constraints lose their set_driving_cell lines, which the model would count into every arc.
 $(VIEW_SDC): $(FLOW_SDC)
 	mkdir -p $(dir $@)
 	grep -v "^set_driving_cell" $< > $@
 
+# The slow session also writes the LEF abstract and the netlist.
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_slow.clock: $(VIEWS_DIR)/$(DESIGN)_slow.lib ;
+$(VIEWS_DIR)/$(DESIGN)_fast.spef $(VIEWS_DIR)/$(DESIGN)_fast.clock: $(VIEWS_DIR)/$(DESIGN)_fast.lib ;
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(VIEW_SDC) $(REPO)/flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
 	SBVH_VIEW_CORNER=$* SBVH_VIEW_LIBS="$(VIEW_LIBS_$*)" SBVH_VIEW_SDC=$(VIEW_SDC) SBVH_VIEWS_DIR=$(VIEWS_DIR) \
-	SBVH_DESIGN=$(DESIGN) SBVH_FINAL_DB=$< \
-	  $(call run_layout_script,$(REPO)/flow/views.tcl,$(FLOW_BUILD)/views/views_$*.log)
+	SBVH_VIEW_WORK=$(VIEW_WORK) SBVH_VIEW_FULL_SDC=$(FLOW_SDC) SBVH_DESIGN=$(DESIGN) SBVH_FINAL_DB=$< \
+	  $(call run_layout_script,$(REPO)/flow/views.tcl,$(VIEW_WORK)/views_$*.log)
+
+# integration constraints of each mode, resolved at the slow corner
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(RESULTS)/6_final.odb $(VIEWS_DIR)/$(DESIGN)_slow.spef $(REPO)/constraints/%.sdc $(REPO)/flow/views_sdc.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	SCAN_EN_FREE=0 SBVH_VIEW_MODE=$* SBVH_VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) SBVH_VIEW_LIBS="$(VIEW_LIBS_slow)" \
+	SBVH_VIEW_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef SBVH_VIEWS_DIR=$(VIEWS_DIR) SBVH_DESIGN=$(DESIGN) SBVH_FINAL_DB=$< \
+	  $(call run_layout_script,$(REPO)/flow/views_sdc.tcl,$(VIEW_WORK)/views_sdc_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)

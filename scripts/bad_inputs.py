@@ -5,6 +5,9 @@
   netlist copy         the first scan flop's SE tied 0  (scan check)
   netlist copy         every LVT cell made SLVT         (SLVT check)
   SDC copy             create_clock lines removed       (clock report)
+  views copy           cmd_valid's LEF pin on M3, and
+                       50 ps on m_axi_arready's setup
+                       arc in the slow model            (views check)
 
 Each edit must apply exactly where expected, or the script stops.
 """
@@ -25,6 +28,7 @@ def main():
     parser.add_argument("--rtl", required=True, help="rtl folder")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--sdc", required=True, help="final constraints")
+    parser.add_argument("--views", required=True, help="hand-off views folder")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -52,6 +56,32 @@ def main():
     if count == 0:
         sys.exit("bad inputs: no create_clock in the constraints")
     write(os.path.join(args.out, "no_clock.sdc"), noclock)
+
+    views = os.path.join(args.out, "views")
+    os.makedirs(views, exist_ok=True)
+    for name in os.listdir(args.views):
+        if not name.endswith((".lef", "_slow.lib")):
+            os.symlink(os.path.abspath(os.path.join(args.views, name)), os.path.join(views, name))
+
+    lef_name = [name for name in os.listdir(args.views) if name.endswith(".lef")]
+    if len(lef_name) != 1:
+        sys.exit(f"bad inputs: expected one LEF in {args.views}, found {len(lef_name)}")
+    lef = open(os.path.join(args.views, lef_name[0])).read()
+    moved, count = re.subn(r"(  PIN cmd_valid\n(?:.*\n){3}      LAYER )M4", r"\1M3", lef)
+    if count != 1:
+        sys.exit("bad inputs: expected cmd_valid on M4 in the LEF")
+    write(os.path.join(views, lef_name[0]), moved)
+
+    lib_name = [name for name in os.listdir(args.views) if name.endswith("_slow.lib")]
+    if len(lib_name) != 1:
+        sys.exit(f"bad inputs: expected one slow model in {args.views}, found {len(lib_name)}")
+    lib = open(os.path.join(args.views, lib_name[0])).read()
+    pin = lib.index('pin("m_axi_arready")')
+    setup = lib.index("timing_type : setup_rising;", pin)
+    start = lib.index("values(", setup)
+    end = lib.index(");", start)
+    shifted = re.sub(r"-?\d+\.?\d*", lambda number: f"{float(number.group(0)) + 50:.2f}", lib[start + 7:end])
+    write(os.path.join(views, lib_name[0]), lib[:start + 7] + shifted + lib[end:])
 
 
 if __name__ == "__main__":

@@ -21,12 +21,12 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
               $(foreach flavour,L SL R,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
               $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(CHECK_LEF_DIR)/$(macro).lef)
 
-.PHONY: checks reset-check scan-check slvt-check clock-report
+.PHONY: checks reset-check scan-check slvt-check clock-report views-check
 
 # Run every check, even after one has failed, and fail at the end.
 checks:
 	@status=0; \
-	for check in reset-check scan-check slvt-check clock-report checks-bad; do \
+	for check in reset-check scan-check slvt-check clock-report views-check checks-bad; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
@@ -64,6 +64,26 @@ clock-report:
 	  $(call run_layout_script,$(CHECKS_REPO)/scripts/layout_report.tcl,$(CHECKS_BUILD)/layout/fast.log)
 	@grep -A8 -E "^layout report|^Clock" $(CHECKS_BUILD)/layout/fast.log | grep -E "^layout report|skew$$"
 
+# Read the hand-off views as the chip does: the LEF against the signed-off DEF, and
+# each Liberty model in a small top with the locked port budgets, whose port slacks
+# must lie within VIEWS_TOLERANCE_PS of the sign-off run's flat figures. An output
+# may also lie lower by the reference register's clock spread, since sign-off credits
+# it with the tree that its register shares with that register.
+VIEWS_TOLERANCE_PS ?= 18
+SIGNOFF_TIMING ?= $(CHECKS_REPO)/build/signoff/sbvh_builder/timing/func
+VIEWS_CHECK = python3 $(CHECKS_REPO)/scripts/views_check.py --def $(FINAL_DIR)/final.def \
+  --limits $(CHECKS_REPO)/signoff/sbvh_builder.limits.toml --flat $(SIGNOFF_TIMING) \
+  --cell-lib-slow $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  --cell-lib-fast $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+  --timer "$(LAYOUT_BATCH)" --timing-script $(CHECKS_REPO)/scripts/views_timing.tcl \
+  --tolerance-ps $(VIEWS_TOLERANCE_PS)
+
+views-check:
+	@mkdir -p $(CHECKS_BUILD)/views
+	@echo "views check: $(VIEWS_DIR), log in $(CHECKS_BUILD)/views/views.log"
+	@$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(CHECKS_BUILD)/views > $(CHECKS_BUILD)/views/views.log 2>&1; \
+	status=$$?; grep -E "^views (lef|timing): (size|obstructions|[0-9]+ (signal|ports)|slow|fast)|^views: |VIEWS CHECK" $(CHECKS_BUILD)/views/views.log; exit $$status
+
 # Each check run once on a bad input (scripts/bad_inputs.py), where it must fail
 # with its own FAIL line; the target fails if any of them passes or cannot start.
 BAD_DIR := $(CHECKS_BUILD)/bad
@@ -75,7 +95,7 @@ checks-bad:
 	@rm -rf $(BAD_DIR)
 	@mkdir -p $(BAD_DIR)
 	@cd $(CHECKS_REPO) && python3 scripts/bad_inputs.py --rtl rtl --netlist $(CHECK_NETLIST) \
-	  --sdc $(LAYOUT_SDC) --out $(BAD_INPUTS)
+	  --sdc $(LAYOUT_SDC) --views $(VIEWS_DIR) --out $(BAD_INPUTS)
 	@status=0; \
 	expect_fail() { \
 	  name=$$1; pattern=$$2; log=$(BAD_DIR)/$$name.log; shift 2; \
@@ -94,4 +114,5 @@ checks-bad:
 	  $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/slvt_share.tcl; \
 	expect_fail clock "LAYOUT REPORT FAIL" env $(LAYOUT_REPORT_ENV) LAYOUT_SDC=$(BAD_INPUTS)/no_clock.sdc \
 	  LAYOUT_WORK=$(BAD_DIR)/layout LAYOUT_CORNER=slow $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/layout_report.tcl; \
+	expect_fail views "VIEWS CHECK FAIL" $(VIEWS_CHECK) --views $(BAD_INPUTS)/views --work $(BAD_DIR)/views; \
 	exit $$status
