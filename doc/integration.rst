@@ -3,43 +3,89 @@ Integration notes
 
 ``sbvh_builder`` is a hard block with one clock, two resets, a command and a
 result port to the engine's build scheduler, and an AXI4 master to the L2
-crossbar. Each of the four build engines instantiates one copy. This page
-gives you what you need to place it, connect it and time it at the chip
-level. The ports and their behaviour are in the interface specification
-(Interface of sbvh_builder).
+crossbar. It is hardened once and placed four times, once in each build
+engine. This page gives you what you need to place, connect, power and time
+the four copies at the chip level from the views, without the RTL. The
+ports and their behaviour are in the interface specification (Interface of
+sbvh_builder). Every figure below comes from run 017, ``make signoff`` on a
+clean checkout of release 1.0 (the README names the commit), after which
+the release sign-off (run 018) passed on the same build.
 
 Views
 -----
 
-======================= ====================================================
-View                    Made by
-======================= ====================================================
-GDS                     the flow's final stage, with the kit's cells merged;
-                        the SRAM macros are black boxes in it
-LEF                     the flow's views stage, pins on M2 to M7, supply
-                        pins on M9
-Liberty, SS and FF      one timing model per corner, each written alone
-netlist, SPEF, SDC      the final stage and the views stage
-======================= ====================================================
+``make views`` writes the views under ``build/views`` from the signed-off
+layout. Nothing under ``build/`` is committed, so you rebuild them from the
+release commit with ``make ci-flow views``, or with ``make signoff``,
+which also signs them off.
 
-Every view is rebuilt by ``make`` from the repository. The views are not
-committed, and none is signed off yet (see the README's status).
+=============================== ============================================
+File                            Content
+=============================== ============================================
+``sbvh_builder.gds``            the signed-off layout, with the kit's cells
+                                merged; the SRAM macros are the kit's black
+                                boxes
+``sbvh_builder.lef``            abstract: the frozen die of 316.764 x
+                                211.14 um, every pin on its side and layer,
+                                the supply pins on M9, M1 to M7 obstructed
+                                over the die, and the block's own M8 straps
+                                as obstructions
+``sbvh_builder_slow.lib``       timing model at SS (0.63 V, 100 C)
+``sbvh_builder_fast.lib``       timing model at FF
+``sbvh_builder_slow.clock``,    the reference register and its early and late
+``sbvh_builder_fast.clock``     clock arrival at each corner
+``sbvh_builder.v``              the final netlist, without physical-only
+                                cells
+``sbvh_builder_slow.spef``,     parasitics of the final layout
+``sbvh_builder_fast.spef``
+``sbvh_builder.func.sdc``,      the block's constraints of modes ``func`` and
+``sbvh_builder.shift.sdc``      ``shift``, with every port budget resolved
+                                against its reference register at SS
+=============================== ============================================
+
+Each timing model is written in a session that loads only its own corner,
+so the fast model never carries slow delays. The models are written from the
+constraints without their ``set_driving_cell`` lines, so that no arc counts
+the driver of ``core_clk``, and with no source latency. Every arc holds the
+block's own clock tree, from the ``core_clk`` pin to the registers, and the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` give
+its insertion delay to a chip clock tree builder. Note that one set of RC
+rules serves both corners.
 
 Clock
 -----
 
-``core_clk`` enters in the middle of the south edge and runs at 900 ps in
-mode ``func`` and 10 ns in mode ``shift``. The block's own tree balances the
-port registers to within 45 ps of the mean clock arrival, and every port
-budget counts from that mean arrival, so the chip's clock tree only has to
-deliver the clock at the pin. Note that the Liberty models carry the
-block's insertion delay in every arc.
+``core_clk`` enters on the south edge, in the channel nearest the middle,
+and runs at 900 ps in mode ``func`` and 10 ns in mode ``shift``. The
+block's tree is built from the pin, and every port budget counts from the
+mean clock arrival at the registers, represented by one reference register.
+
+==================================== ================ ================
+Figure, run 017                      SS               FF
+==================================== ================ ================
+register insertion delay, min to max 342.2 to 372.1   202.1 to 227.3
+                                     ps               ps
+mean register insertion delay        356.9 ps         215.2 ps
+reference register, early to late    321.8 to 374.8   195.6 to 226.6
+                                     ps               ps
+register skew                        29.9 ps          25.2 ps
+port registers against the mean      -9.2 to +10.6 ps -8.4 to +9.0 ps
+macro clock pins against the mean    175.2 ps earlier 102.9 ps earlier
+==================================== ================ ================
+
+Sign-off gives 30.3 ps of clock skew and 10.0 ps of port register offset in
+the same run. The chip's tree has to deliver ``core_clk`` to the pin and
+clock the chip's registers on these ports at the block's mean register
+arrival, which sign-off puts at 350.6 ps after the clock source at SS and
+213.0 ps at FF. A tree builder that reads the clock tree path arcs does
+this when it treats the pin as a sink with that insertion delay. Every
+budget below assumes it.
 
 Resets
 ------
 
 Both resets are asynchronous at the pins, active low, and synchronized
-inside the block.
+inside the block by two flops each.
 
 * ``por_n`` is the power-on reset. Hold it low for at least four clock
   cycles after power-up, while the L2 port is idle. It clears everything,
@@ -49,49 +95,130 @@ inside the block.
   builder. The block then finishes the write bursts whose address it has
   presented, with ``wstrb`` 0, accepts and discards every R and B beat it is
   owed, and keeps ``cmd_ready`` low until the port is idle.
+* After scan shift, every register holds test data, the AXI port registers
+  and outstanding counts too. Assert ``por_n`` before functional use, with
+  the L2 port idle, because ``rst_n`` alone does not clear them.
 
 ``cmd_ready`` is first high after rising edge 4 when both resets are
-sampled high at rising edge 1 and nothing is outstanding.
+sampled high at rising edge 1 and nothing is outstanding. Each reset wire
+has a bound of 900 ps from the pin to its first synchronizer stage, and no
+hold check.
 
 Port timing
 -----------
 
-============================ =============== ===============
-Ports                        Input delay     Output delay
-============================ =============== ===============
-``m_axi_*``                  585 ps          585 ps
-``cmd_*``, ``res_ready``     360 ps          405 ps
-``scan_*`` in ``shift``      3 ns            3 ns
-============================ =============== ===============
-
 Every output comes from a flop and every data or valid input goes into a
 flop. The four ready inputs of the channels that the block sends on
 (``m_axi_arready``, ``m_axi_awready``, ``m_axi_wready`` and ``res_ready``)
-load their channel's output register in the same cycle, so the chip must
-deliver them within the 585 ps or 360 ps that the budget leaves. The
-constraints assume a BUFx4 driver and a 4 fF load on every port.
+load their channel's output register in the same cycle, so you must
+deliver them within the budget. The budgets assume a BUFx4 driver and a
+4 fF load on every port. The worst slack of each interface is given flat,
+as sign-off timed it, and with the timing model in a small top whose
+registers are clocked at the reference register's arrival (``make
+views-check``).
 
-Pins
-----
+================= ========== ========== ============ ============ ============ ============
+Ports             Input      Output     Setup at SS, Setup at SS, Hold at FF,  Hold at FF,
+                  delay      delay      sign-off     model        sign-off     model
+================= ========== ========== ============ ============ ============ ============
+AXI inputs        585 ps                13.9 ps      12.8 ps      13.0 ps      13.5 ps
+AXI outputs                  585 ps     89.8 ps      64.0 ps      43.8 ps      27.5 ps
+command, result              405 ps     317.3 ps     285.5 ps     46.4 ps      29.0 ps
+outputs
+command, result   360 ps                104.9 ps     101.5 ps     16.9 ps      18.2 ps
+inputs
+================= ========== ========== ============ ============ ============ ============
 
-The AXI pins are on the north edge, with AW, W and B over the west half and
-AR and R over the east half. The command and result pins are on the west
-edge. The clock, both resets and the scan pins are on the south edge. Signal
-pins use M2 to M7, and M8 and M9 are left to the chip grid.
+The AXI write-ready input is the tightest port. The models agree with the
+flat timing on inputs to within 11 ps. On outputs they read 12 to 36 ps
+less slack, because sign-off credits each output path with the part of the
+tree that its register shares with the reference register, and a chip
+register shares none of it. Use the models' figures. In mode ``shift``
+every port has a tester budget of 3 ns, and sign-off's worst slack over all
+paths is 824 ps for setup at SS and 8.0 ps for hold at FF.
+
+Pins and keep-outs
+------------------
+
+=========== ======= ====== ==================================================
+Edge        Layer   Pins   Ports
+=========== ======= ====== ==================================================
+north       M5      706    AXI, with AW, W and B over the west half and AR
+                           and R over the east half
+west        M4      260    ``cmd_*`` and ``res_*``
+south       M5      36     ``core_clk``, ``por_n``, ``rst_n``, ``scan_en``,
+                           ``scan_in[15:0]``, ``scan_out[15:0]``
+=========== ======= ====== ==================================================
+
+The block uses M1 to M7 everywhere inside its outline, and the LEF
+obstructs those layers over the whole die. M8 carries the block's own 20
+horizontal straps, which the LEF gives as obstructions, and M9 carries only
+the supply pins, so the chip's M9 straps can run over the block. The AXI
+pins are on a tight pitch along the north edge, so leave a routing channel
+north of each copy for the wires to its 706 AXI pins.
 
 Power
 -----
 
-The block's supply pins are straps on M9 at the pitch of the chip grid.
-The static IR drop limit of 2.5% per rail is the block's share, and assumes
-the chip grid feeds the M9 straps. Each SRAM macro is taken as 2 mW at full
-clock.
+The supply pins ``VDD`` and ``VSS`` are 15 straps each on M9, 1.6 um wide
+and 206.8 um long, every 21.6 um, with VDD starting at x = 7.96 um and VSS at
+x = 5.36 um from the block's origin. Connect the chip's M9 grid to every
+strap. Place each copy so that its straps fall on the chip's M9 straps of
+the same net, which means an x origin on the chip's 21.6 um strap pitch.
+The views were built and checked at R0 only. A copy mirrored about the
+vertical axis (MY) has its command and result pins on the east edge and its
+straps and M5 pins at 316.764 um less their x, so check those against the
+chip's strap pitch and M5 tracks before you mirror a copy.
+
+============================== ======================================
+Figure, run 017                Value
+============================== ======================================
+power at the workload          111.8 mW per copy, 447 mW for four
+of which macros, Liberty power  62.2 mW
+of which clock network         11.1 mW
+leakage                        2.0 mW
+static IR drop, block's share  8.1 mV (1.16% of 0.7 V), limit 2.5%
+============================== ======================================
+
+The power comes from the bench's workload run (``+test=workload``) at
+900 ps, with activity from a simulation without cell delays, so glitch power
+is left out. The IR drop is the block's own, from its M9 straps down, with
+each SRAM macro taken as 2 mW at full clock. The chip's drop to the M9
+straps adds to it, so the chip grid must hold its own share to what is left
+of the chip's budget.
 
 Scan
 ----
 
-Full scan runs in 16 chains from ``scan_in[i]`` to ``scan_out[i]``,
-balanced to within one flop. The chains invert, because the scan flops have
-only an inverted output. ``scan_en`` drives every scan flop's SE pin and
-every clock gate's SE pin through a buffer tree, and must be 0 in mode
-``func``.
+Full scan runs in 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of
+2,453 to 2,454 flops each, 39,254 in all. The chains invert, because the
+scan flops have only an inverted output. ``scan_en`` drives every scan
+flop's SE pin and every clock gate's SE pin through a buffer tree, and must
+be 0 in mode ``func``. In mode ``shift`` the clock runs at 10 ns and every
+port has a tester budget of 3 ns. The port registers are scan flops too, so
+the AXI, command and result outputs toggle while the chains shift, and the
+chip must keep the crossbar and the scheduler from taking them as
+transfers. The project's scan check shifts a pattern through every chain of
+the final netlist.
+
+SRAM macros
+-----------
+
+The twelve macros (eight of 256 x 128, two of 256 x 32 and two of 64 x 256)
+have typical-only timing views, which the constraints derate by 10% each
+way, and the Liberty power of that one view. Every figure on this page that
+rests on them (timing through a macro, macro power and the IR drop) is
+therefore an estimate. The GDS holds them as the kit's black boxes.
+
+Four copies
+-----------
+
+Four copies take four die outlines of 316.764 x 211.14 um (267,528 um2 in
+all), plus the routing channels north and west of each copy. The chip's
+floorplan must put each copy's origin on the chip's M9 strap pitch of
+21.6 um and its pins on the chip's M4 and M5 tracks. The chip's grid must bring M9 straps of both nets over each copy at
+the block's strap positions, leave M8 over the block to the block's own
+straps, and keep its own drop so that the sum with the block's 1.16% stays
+within the chip's budget. Each copy draws about 112 mW at the workload, and
+the chip's clock tree must balance four ``core_clk`` pins as sinks of
+about 351 ps (SS) insertion delay against the registers that talk to them.

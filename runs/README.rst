@@ -7,7 +7,7 @@ slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
-wrote it in run 016, and rewrites it on every recorded run.
+wrote it in run 016, and run 017 rewrote it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,22 @@ wrote it in run 016, and rewrites it on every recorded run.
      - 0
      - 0 (router); DRC deck 0 on 141 windows
      - 201,727 placed; 30,838 cells
+   * - 017
+     - ``make signoff`` from a clean checkout of release 1.0: SIGNOFF PASS;
+       the project's checks with the views check
+     - 782d221
+     - +11.3 (sign-off +13.9)
+     - 0
+     - +8.6 (sign-off +8.0)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 201,727 placed; 30,838 cells
+   * - 018
+     - release sign-off (``make release``) on run 017's build: SIGNOFF PASS
+     - 782d221
+     - sign-off +13.9
+     -
+     - sign-off +8.0
+     -
+     - DRC deck 0 on 141 windows
+     - as run 017
