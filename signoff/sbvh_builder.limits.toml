@@ -98,3 +98,8 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 66882
+
+# power at the workload from release 1.1 on, 20% below release 1.0's 111.8 mW (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 90
