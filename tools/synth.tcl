@@ -28,6 +28,14 @@ set_design_rules -same_polarity
 # Keep the units as borders for the cell counts, but optimise across them.
 set_keep_hierarchy -all -across
 
+# Gate registers by their load enables, with the clock gate cell of the RTL's
+# own gates, where enough bits share an enable. Registers behind an RTL gate
+# get no second one.
+if {$::env(SYNTH_CLOCK_GATE_CELL) ne ""} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE_CELL)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -not_behind_gates
+}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)

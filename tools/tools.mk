@@ -21,12 +21,17 @@ SYNTH_LEFS := $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(foreach m,$(MACRO_M
 # synthesis script and its run
 SYNTH_SCRIPT_FILE := $(REPO)/tools/synth.tcl
 
+# clock gates that synthesis adds on load enables shared by this many bits or more
+SYNTH_CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+SYNTH_CLOCK_GATE_MIN_BITS := 8
+
 define run_synthesis
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
 	SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
+	SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
 	SYNTH_INCLUDE=$(RTL_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT_FILE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
