@@ -4,9 +4,10 @@
 # value is near three times M5's resistance and would overbuild the tree.
 set_wire_rc -clock -layer M5
 
-# Take the macros' clock pins off the clock. The tree would otherwise balance
-# them with the registers, and their 50 ps input hold would then need buffers on
-# every input; post_cts.tcl hangs them on earlier taps of the register tree.
+# Take each macro's clock gate off the clock. The tree would otherwise balance
+# the macros with the registers, and their 50 ps input hold would then need
+# buffers on every input; post_cts.tcl hangs the gates on earlier taps of the
+# register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -17,10 +18,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
-      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-      $iterm disconnect
+    if {![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      continue
     }
+    set gate "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      utl::error FLW 42 "macro [$inst getName]: its clock pin is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$gate_clock getNet] getName] [$gate getName]]
+    $gate_clock disconnect
   }
 }
-puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off before the tree"
+puts "clock tree: [llength $::macro_clock_pins] macro clock gates taken off before the tree"

@@ -107,18 +107,29 @@ foreach tap $taps {
 }
 puts "macro clock: [llength $tap_arrivals] tree nets can take a macro"
 
-# Hang each macro on the latest tap that still reaches it MACRO_CLOCK_LEAD
-# before the earliest register that launches into it, at the fast corner.
+# Hang each macro's clock gate on the latest tap that still brings the macro's
+# clock pin MACRO_CLOCK_LEAD before the earliest register that launches into it,
+# at the fast corner. The gate stands at the pin's channel, so that the tap sees
+# one small load and the wire to the macro does not slow the tap's registers.
 set lead $::env(MACRO_CLOCK_LEAD)
 set reach [expr {round($::env(MACRO_TAP_REACH) * $dbu)}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffer_offset [expr {round(3.0 * $dbu)}]
-set macro_buffers {}
+set gate_offset [expr {round(3.0 * $dbu)}]
+
+# Keep the gates out of the macro channels: a gate deep in a channel takes a
+# tap wire and an enable wire down it, where one gated clock wire will do.
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax] + round($::env(MACRO_HALO) * $dbu))}]
+  }
+}
+set macro_gates {}
 set hung 0
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name old_net
+  lassign $entry inst_name pin_name old_net gate_name
   set inst [$block findInst $inst_name]
   set clock_pin [$inst findITerm $pin_name]
+  set gate [$block findInst $gate_name]
 
   # launching registers, up to four cells back from the macro's inputs
   set launch {}
@@ -175,47 +186,52 @@ foreach entry $::macro_clock_pins {
   }
   lassign $best net arrival distance
 
-  # Drive the pin through its own buffer beside it, so that the tap sees one
-  # small load and the wire to the macro does not slow the tap's registers.
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buf_$hung]
-  set buffer_net [odb::dbNet_create $block macro_clock_$hung]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffer_net
-  $clock_pin connect $buffer_net
+  [$gate findITerm CLK] connect $net
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {round($pin_x + $side * $buffer_offset)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $inst_name $target $buffer $arrival]
+  $gate setLocation [expr {round($pin_x + $side * $gate_offset)}] [expr {round(max($pin_y, $row_top))}]
+  $gate setPlacementStatus PLACED
+  lappend macro_gates [list $inst_name $target $gate $arrival]
   incr hung
   puts [format "macro clock: %-45s from %-32s tap %6.1f ps, launch %6.1f ps, %5.1f um away" \
     $inst_name [$net getName] $arrival $earliest [expr {double($distance) / $dbu}]]
 }
-puts "macro clock: $hung macros hung on the register tree"
+puts "macro clock: $hung macro clock gates hung on the register tree"
 detailed_placement
 estimate_parasitics -placement
 
-# Move a buffer to an earlier tap where its own delay and wire took the pin past the aim.
-set moved 0
-foreach entry $macro_buffers {
-  lassign $entry inst_name target buffer tap_arrival
-  set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
-  set late [expr {[clock_arrival $pin fast] - $target}]
-  if {$late <= 0} {
-    continue
-  }
-  lassign [[$buffer findITerm A] getAvgXY] ok x y
-  set best [latest_tap $tap_arrivals [expr {$tap_arrival - $late}] $x $y $reach]
-  if {$best ne ""} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [lindex $best 0]
+# Move each gate to the latest tap that brings the pin by its aim, now that
+# the gate's own delay and the wire to the pin are known. Later rounds move a
+# gate whose new tap's wire took the pin past its aim to an earlier tap.
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  for {set index 0} {$index < [llength $macro_gates]} {incr index} {
+    lassign [lindex $macro_gates $index] inst_name target gate tap_arrival
+    set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
+    set pin_arrival [clock_arrival $pin fast]
+    if {$round == 1} {
+      set aim [expr {$target - ($pin_arrival - $tap_arrival)}]
+    } elseif {$pin_arrival > $target} {
+      set aim [expr {$tap_arrival - ($pin_arrival - $target)}]
+    } else {
+      continue
+    }
+    lassign [[$gate findITerm CLK] getAvgXY] ok x y
+    set best [latest_tap $tap_arrivals $aim $x $y $reach]
+    if {$best eq "" || [lindex $best 1] == $tap_arrival} {
+      continue
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex $best 0]
+    lset macro_gates $index 3 [lindex $best 1]
     incr moved
   }
-}
-if {$moved} {
+  puts "macro clock: round $round moved $moved gates to another tap"
+  if {$moved == 0} {
+    break
+  }
   estimate_parasitics -placement
 }
-foreach entry $macro_buffers {
+foreach entry $macro_gates {
   lassign $entry inst_name target
   set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
   puts [format "macro clock: %-45s pin at %6.1f ps, aimed at %6.1f ps or earlier" $inst_name [clock_arrival $pin fast] $target]

@@ -8,13 +8,17 @@ repair_timing -recover_power 100 -verbose
 global_route -end_incremental
 
 # Spread the cells around each gcell edge that is still above its adjusted
-# capacity, so that their nets take other edges when they are routed again.
+# capacity, so that their nets take other edges when they are routed again,
+# and again around any edge that the new route leaves above it.
 # Such edges are single tracks in the densest logic, left after the router has
 # stopped because every edge still has free tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set category [$block findMarkerCategory "Global route"]
-if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+for {set round 1} {$round <= 3} {incr round} {
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL" || [$category getMarkerCount] == 0} {
+    break
+  }
   set reach [expr {round(3.0 * $dbu)}]
   set crowded {}
   foreach marker [$category getAllMarkers] {
@@ -36,7 +40,7 @@ if {$category ne "NULL" && [$category getMarkerCount] > 0} {
       }
     }
   }
-  puts "global route: [$category getMarkerCount] edges above the adjusted capacity, spreading [llength $spread] cells around them"
+  puts "global route: round $round, [$category getMarkerCount] edges above the adjusted capacity, spreading [llength $spread] cells around them"
   global_route -start_incremental
   set_placement_padding -instances [get_cells $spread] -left 2 -right 2
   detailed_placement

@@ -2,6 +2,7 @@
 
 module ref_bank (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,21 +11,23 @@ module ref_bank (
 );
 
   sram_256x128 u_sram0 (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[127:0]),
-    .rdata (rdata[127:0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata[127:0]),
+    .rdata       (rdata[127:0])
   );
 
   sram_256x128 u_sram1 (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata[255:128]),
-    .rdata (rdata[255:128])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata[255:128]),
+    .rdata       (rdata[255:128])
   );
 
 endmodule

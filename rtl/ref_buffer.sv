@@ -5,6 +5,7 @@ module ref_buffer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // write from fetch
   input  logic              ref_wr_en,
@@ -68,21 +69,23 @@ module ref_buffer
   end
 
   ref_bank u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (ref_wr_data),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (ref_wr_data),
+    .rdata       (bank_rdata[0])
   );
 
   ref_bank u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (ref_wr_data),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (ref_wr_data),
+    .rdata       (bank_rdata[1])
   );
 
   // track reads in flight

@@ -351,6 +351,7 @@ module sbvh_builder
   ref_buffer u_ref_buffer (
     .clk           (core_clk),
     .rst           (rst_ref_buffer),
+    .scan_en       (scan_en),
     .ref_wr_en     (ref_wr_en),
     .ref_wr_slot   (ref_wr_slot),
     .ref_wr_data   (ref_wr_data),
@@ -375,6 +376,7 @@ module sbvh_builder
   vertex_buffer u_vertex_buffer (
     .clk           (core_clk),
     .rst           (rst_vertex_buffer),
+    .scan_en       (scan_en),
     .vtx_wr_en     (vtx_wr_en),
     .vtx_wr_slot   (vtx_wr_slot),
     .vtx_wr_data   (vtx_wr_data),
@@ -591,6 +593,7 @@ module sbvh_builder
   staging_buffer u_staging_buffer (
     .clk          (core_clk),
     .rst          (rst_staging_buffer),
+    .scan_en      (scan_en),
     .stg_wr_en    (stg_wr_en),
     .stg_wr_buf   (stg_wr_buf),
     .stg_wr_index (stg_wr_index),

@@ -2,6 +2,7 @@
 
 module staging_bank (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -10,12 +11,13 @@ module staging_bank (
 );
 
   sram_64x256 u_sram0 (
-    .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
-    .rdata (rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce          (ce),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata),
+    .rdata       (rdata)
   );
 
 endmodule

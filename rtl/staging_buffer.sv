@@ -5,6 +5,7 @@ module staging_buffer
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
 
   // write from partition
   input  logic          stg_wr_en,
@@ -44,21 +45,23 @@ module staging_buffer
   end
 
   staging_bank u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (stg_wr_data),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (stg_wr_data),
+    .rdata       (bank_rdata[0])
   );
 
   staging_bank u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (stg_wr_data),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (stg_wr_data),
+    .rdata       (bank_rdata[1])
   );
 
   // track reads in flight

@@ -5,6 +5,7 @@ module vertex_buffer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   // write from fetch
   input  logic              vtx_wr_en,
@@ -81,21 +82,23 @@ module vertex_buffer
   end
 
   vertex_bank u_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_addr[0]),
-    .wdata (write_data),
-    .rdata (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[0]),
+    .we          (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[0])
   );
 
   vertex_bank u_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_addr[1]),
-    .wdata (write_data),
-    .rdata (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_ce[1]),
+    .we          (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (write_data),
+    .rdata       (bank_rdata[1])
   );
 
   // track reads in flight
