@@ -618,7 +618,25 @@ module sah_eval
     end
   end
 
-  // Check that the decision leaves exactly 12 cycles after bin_done
-  assert property (@(posedge clk) disable iff (rst) $past(bin_done, 12) |-> decision_valid);
+  // Check that the decision leaves exactly 12 cycles after bin_done. A
+  // decision is checked only if the unit was out of reset through the
+  // look-back, because the history before a reset acted holds no node.
+  assert property (
+    @(posedge clk) disable iff (rst)
+    ($past(bin_done, 12) &
+     !$past(rst, 1) &
+     !$past(rst, 2) &
+     !$past(rst, 3) &
+     !$past(rst, 4) &
+     !$past(rst, 5) &
+     !$past(rst, 6) &
+     !$past(rst, 7) &
+     !$past(rst, 8) &
+     !$past(rst, 9) &
+     !$past(rst, 10) &
+     !$past(rst, 11) &
+     !$past(rst, 12)) |->
+    decision_valid
+  );
 
 endmodule

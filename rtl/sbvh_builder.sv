@@ -652,13 +652,30 @@ module sbvh_builder
 
   // Check the decision bound at the port. The bound holds only while the
   // result port takes every beat, so a stalled beat also ends the window.
+  // A node is checked only if node_ctrl was out of reset in every cycle of
+  // the look-back, because the history before a reset acted holds no node.
   logic window_end;
 
   assign window_end = res_valid & (~res_ready | (res_data[127:124] == RES_DECISION));
 
   decision_bound: assert property (
     @(posedge core_clk) disable iff (rst_node_ctrl)
-    $past(bin_done, 15) |->
+    ($past(bin_done, 15) &
+     !$past(rst_node_ctrl, 1) &
+     !$past(rst_node_ctrl, 2) &
+     !$past(rst_node_ctrl, 3) &
+     !$past(rst_node_ctrl, 4) &
+     !$past(rst_node_ctrl, 5) &
+     !$past(rst_node_ctrl, 6) &
+     !$past(rst_node_ctrl, 7) &
+     !$past(rst_node_ctrl, 8) &
+     !$past(rst_node_ctrl, 9) &
+     !$past(rst_node_ctrl, 10) &
+     !$past(rst_node_ctrl, 11) &
+     !$past(rst_node_ctrl, 12) &
+     !$past(rst_node_ctrl, 13) &
+     !$past(rst_node_ctrl, 14) &
+     !$past(rst_node_ctrl, 15)) |->
     (window_end |
      $past(window_end, 1) |
      $past(window_end, 2) |
