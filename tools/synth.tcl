@@ -33,7 +33,8 @@ set_keep_hierarchy -all -across
 # get no second one.
 if {$::env(SYNTH_CLOCK_GATE_CELL) ne ""} {
   unset_dont_use $::env(SYNTH_CLOCK_GATE_CELL)
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -not_behind_gates
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -not_behind_gates \
+    -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
 }
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
