@@ -41,10 +41,11 @@ export MACRO_MOUTH = 6
 # crossed the column on M6 alone and overflowed above the vertex macros.
 export MACRO_SPARE_CHANNEL = 4
 # Channel 1 takes the pins of both staging macros, about three times as dense as
-# those of a 256x128 macro, besides a reference macro's, so it is 14 um wider.
+# those of a 256x128 macro, besides a reference macro's, so it is 16 um wider.
 # At 18 um its wires still ran over the upper staging macro's pin edge above
-# the adjusted capacity of the global route.
-export MACRO_CHANNEL_EXTRA = 1 14
+# the adjusted capacity of the global route, and at 26 um, with the clock
+# gates of release 1.1, one track over at 4 um from that edge.
+export MACRO_CHANNEL_EXTRA = 1 16
 export MACRO_ARRANGEMENT ?= south_row
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -78,10 +79,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# The macros' clock pins hang on taps that lead the registers feeding them by
-# the 50 ps input hold and the 8 ps hold uncertainty, rounded up, at the fast corner.
+# The macros' clock gates hang on taps that bring each macro's clock pin ahead
+# of the registers feeding it by the 50 ps input hold and the 8 ps hold
+# uncertainty, rounded up, at the fast corner.
 export MACRO_CLOCK_LEAD = 60
 export MACRO_TAP_REACH = 60
+export MACRO_TAP_TRIES = 10
+export MACRO_CLOCK_GATE = ICGx5_ASAP7_75t_L
 
 # Timing is repaired in post_cts.tcl, once the constraints are read again behind the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,6 +21,12 @@ MACRO_MASTERS := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 # platform's settings would replace it otherwise.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN* DFFL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 
+# Registers that synthesis leaves ungated: the channel registers that a ready
+# input loads. A ready has about 200 ps after its input delay, which a load
+# multiplexer fits and a clock gate's enable setup, ahead of an early gate
+# clock, does not.
+SYNTH_CLOCK_GATE_EXCEPT := u_axi_rd/u_ar u_axi_wr/u_aw u_axi_wr/m_axi_w* u_axi_wr/w_beat*
+
 include $(REPO)/tools/tools.mk
 
 # The second macro arrangement, with the staging macros in the north-west

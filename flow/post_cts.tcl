@@ -109,20 +109,12 @@ puts "macro clock: [llength $tap_arrivals] tree nets can take a macro"
 
 # Hang each macro's clock gate on the latest tap that still brings the macro's
 # clock pin MACRO_CLOCK_LEAD before the earliest register that launches into it,
-# at the fast corner. The gate stands at the pin's channel, so that the tap sees
-# one small load and the wire to the macro does not slow the tap's registers.
+# at the fast corner. The gate stands beside the pin, so that the tap sees one
+# small load and the wire to the macro does not slow the tap's registers.
 set lead $::env(MACRO_CLOCK_LEAD)
 set reach [expr {round($::env(MACRO_TAP_REACH) * $dbu)}]
 set gate_offset [expr {round(3.0 * $dbu)}]
 
-# Keep the gates out of the macro channels: a gate deep in a channel takes a
-# tap wire and an enable wire down it, where one gated clock wire will do.
-set row_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set row_top [expr {max($row_top, [[$inst getBBox] yMax] + round($::env(MACRO_HALO) * $dbu))}]
-  }
-}
 set macro_gates {}
 set hung 0
 foreach entry $::macro_clock_pins {
@@ -188,7 +180,7 @@ foreach entry $::macro_clock_pins {
 
   [$gate findITerm CLK] connect $net
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  $gate setLocation [expr {round($pin_x + $side * $gate_offset)}] [expr {round(max($pin_y, $row_top))}]
+  $gate setLocation [expr {round($pin_x + $side * $gate_offset)}] [expr {round($pin_y)}]
   $gate setPlacementStatus PLACED
   lappend macro_gates [list $inst_name $target $gate $arrival]
   incr hung
@@ -199,40 +191,69 @@ puts "macro clock: $hung macro clock gates hung on the register tree"
 detailed_placement
 estimate_parasitics -placement
 
-# Move each gate to the latest tap that brings the pin by its aim, now that
-# the gate's own delay and the wire to the pin are known. Later rounds move a
-# gate whose new tap's wire took the pin past its aim to an earlier tap.
-for {set round 1} {$round <= 4} {incr round} {
-  set moved 0
-  for {set index 0} {$index < [llength $macro_gates]} {incr index} {
-    lassign [lindex $macro_gates $index] inst_name target gate tap_arrival
-    set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
-    set pin_arrival [clock_arrival $pin fast]
-    if {$round == 1} {
-      set aim [expr {$target - ($pin_arrival - $tap_arrival)}]
-    } elseif {$pin_arrival > $target} {
-      set aim [expr {$tap_arrival - ($pin_arrival - $target)}]
+# Try each gate on the taps within reach that its first hang's delay, tap to
+# pin, leaves on time with 15 ps to spare, latest first, and keep the first
+# that brings the pin by its aim, or the one that brings it earliest. Where no
+# tap within reach is that early, the earliest within reach serve. Taps beyond
+# reach are tried only where none is within it: a long wire on a trunk net
+# slows every register below that net.
+set tries $::env(MACRO_TAP_TRIES)
+for {set index 0} {$index < [llength $macro_gates]} {incr index} {
+  lassign [lindex $macro_gates $index] inst_name target gate first_arrival
+  set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
+  lassign [[$gate findITerm CLK] getAvgXY] ok x y
+  set reach_back [expr {$target - ([clock_arrival $pin fast] - $first_arrival) + 15.0}]
+  set on_time {}
+  set near {}
+  set far {}
+  foreach tap $tap_arrivals {
+    lassign $tap net driver arrival
+    if {$arrival > $target} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $reach} {
+      lappend far [list $net $arrival $distance]
+    } elseif {$arrival <= $reach_back} {
+      lappend on_time [list $net $arrival $distance]
     } else {
-      continue
+      lappend near [list $net $arrival $distance]
     }
-    lassign [[$gate findITerm CLK] getAvgXY] ok x y
-    set best [latest_tap $tap_arrivals $aim $x $y $reach]
-    if {$best eq "" || [lindex $best 1] == $tap_arrival} {
-      continue
-    }
+  }
+  if {[llength $on_time]} {
+    set candidates [lsort -real -decreasing -index 1 $on_time]
+  } elseif {[llength $near]} {
+    set candidates [lsort -real -increasing -index 1 $near]
+  } else {
+    set candidates [lsort -integer -index 2 $far]
+  }
+  set best ""
+  foreach candidate [lrange $candidates 0 [expr {$tries - 1}]] {
+    lassign $candidate net arrival distance
     [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect [lindex $best 0]
-    lset macro_gates $index 3 [lindex $best 1]
-    incr moved
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set pin_arrival [clock_arrival $pin fast]
+    puts [format "macro clock: %-45s try %-32s tap %6.1f ps, %5.1f um away, pin at %6.1f ps" \
+      $inst_name [$net getName] $arrival [expr {double($distance) / $dbu}] $pin_arrival]
+    if {$best eq "" || $pin_arrival < [lindex $best 1]} {
+      set best [list $net $pin_arrival]
+    }
+    if {$pin_arrival <= $target} {
+      set best [list $net $pin_arrival]
+      break
+    }
   }
-  puts "macro clock: round $round moved $moved gates to another tap"
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -placement
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $best 0]
 }
+estimate_parasitics -placement
+
+# Keep each gate's cell and tap from repair.
 foreach entry $macro_gates {
-  lassign $entry inst_name target
+  lassign $entry inst_name target gate
+  $gate setDoNotTouch 1
   set pin [get_pins -of_objects [get_cells $inst_name] -filter "is_clock == 1"]
   puts [format "macro clock: %-45s pin at %6.1f ps, aimed at %6.1f ps or earlier" $inst_name [clock_arrival $pin fast] $target]
 }

@@ -14,7 +14,7 @@ global_route -end_incremental
 # stopped because every edge still has free tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set category [$block findMarkerCategory "Global route"]
   if {$category eq "NULL" || [$category getMarkerCount] == 0} {
     break
@@ -41,6 +41,9 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   puts "global route: round $round, [$category getMarkerCount] edges above the adjusted capacity, spreading [llength $spread] cells around them"
+  if {[llength $spread] == 0} {
+    break
+  }
   global_route -start_incremental
   set_placement_padding -instances [get_cells $spread] -left 2 -right 2
   detailed_placement
