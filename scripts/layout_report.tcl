@@ -199,12 +199,14 @@ puts [format "layout report: register skew %.1f ps (%.1f%% of the period)" \
 
 # macro clock pins, which take an earlier tap on purpose
 set macro_arrival {}
+set macro_lines {}
 foreach inst $macros {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
       set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
       if {$value ne "" && abs($value) < 1e6} {
         lappend macro_arrival $value
+        lappend macro_lines [format "layout report: macro %-45s clock pin at %6.1f ps" [$inst getName] $value]
       }
     }
   }
@@ -216,6 +218,7 @@ if {[llength $macros] > 0} {
   lassign [summary $macro_arrival] macro_earliest macro_mean macro_latest
   puts [format "layout report: %d macro clock pins at %.1f to %.1f ps, mean %+.1f ps from the register mean" \
     [llength $macro_arrival] $macro_earliest $macro_latest [expr {$macro_mean - $mean}]]
+  puts [join $macro_lines "\n"]
 }
 
 # registers on port paths against the mean arrival
