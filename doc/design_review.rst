@@ -234,3 +234,97 @@ C8 are its findings.
      - low
      - Extend the table to 36. This changes SAH quality only.
      - fixed; model test "SAH tables" (la(200, 164) is 200)
+
+Review of the clock gating
+--------------------------
+
+The clock gating plan in the specification (Clocking and reset, Power) was
+reviewed by working cases through it before the layout was signed off. Rows
+G1 to G6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The pre-merge gate opens on ``any_input | rst``. Read as written, a
+       hit held in the pre-merge registers while that gate is closed would
+       be merged into its bin again in every cycle.
+     - high, as written
+     - None in the RTL. ``rec_valid_q`` and ``piece_hit_q`` are on the
+       ungated clock and are reset and loaded in every cycle, and only
+       ``rec_q`` and ``piece_q`` are behind ``u_premerge_gate``, as in
+       release 1.0. The specification now says which registers are behind
+       which gate.
+     - every bench run, with the bins bit-exact against the model
+   * - G2
+     - ``m_axi_arready``, ``m_axi_awready`` and ``m_axi_wready`` reached the
+       enables of 36 register gates, whose setup comes before the gate's
+       early clock, while the port budget planned a load multiplexer.
+     - medium
+     - Synthesis leaves the AR, AW and W channel registers ungated (657
+       register gates over 9,256 bits), so those readies end at load
+       multiplexers. ``res_ready`` reaches the result interface's RTL gates
+       with about 370 ps of its 468 ps left. The port budgets are rewritten.
+     - sign-off setup and hold slack on the ready paths
+   * - G3
+     - The macro models drive ``rd_out`` unknown only on a clock edge
+       without a read. With the clock gated, a read register that loads a
+       cycle late sees the held data, and fails only where the bank was
+       accessed again.
+     - medium
+     - Open, a limit of detection. The testbench is locked as released, so
+       no test was added.
+     - mutant check on the gated RTL: 28 of 30 and 19 of 20 control,
+       survivors 24, 27 and 109 as in release 1.0
+   * - G4
+     - The fall of ``scan_en`` before the capture edge is timed in neither
+       mode, because functional mode holds it at 0 and shift mode at 1. A
+       gate whose ``SE`` is still high passes the capture edge.
+     - low
+     - ``scan_en`` must be settled at every gate's ``SE`` before the capture
+       edge, and the tester gives at least one shift-clock period (10 ns)
+       between the last shift edge and the capture edge.
+     - not timed; stated in the specification (Scan) and the integration
+       notes
+   * - G5
+     - The reason given for enable hold, a gate clock at or before that of
+       the launching registers, does not hold for ``res_ready``, which is
+       launched outside the block.
+     - low
+     - The specification states that this hold rests on the port's minimum
+       input delay.
+     - sign-off hold timing at SS and FF
+   * - G6
+     - Slips in the text: every gate given as ICGx2 (the macro gates are
+       ICGx5), ``bin_axis`` of 1,312 flops against 8 x 168 bits, break-even
+       values of 7.2 and 14.9 at a duty of 0.8 and 0.9, and a macro lead
+       said to cover hold without the 5% derates.
+     - low
+     - Corrected. A bin is 168 bits, and synthesis removes the 32 count
+       bits of each axis that the SAH sweep never reads. The break-even
+       values are 7.1 and 14.8. The derates take about 6 ps, which the
+       launching flop's clock-to-output (about 35 ps at FF) covers.
+     - ``bin_t`` and the netlist's register list; the break-even formula
+
+The review also worked these cases and found no fault:
+
+- A write in the first cycle after a gate opens lands, because the enable
+  that opens the gate is settled before the edge that loads the register.
+- A reset while a gate is closed reaches its registers, because every gate
+  whose registers have a reset value opens for the reset.
+- A macro read whose clock opens late is guarded by the gate's enable setup
+  check and by the macro pin checks at SS and FF.
+- Scan shift clocks every flop and macro, because ``scan_en`` opens every
+  gate at its ``SE`` pin.
+- The bin file loop has no new gate on it, so a bin written in one cycle is
+  still seen by every writer in the next.
+- Every enable path is timed at SS with the registers' derates and
+  uncertainty, less the gate's setup and lead.
+- The power arithmetic of the group and unit tables and of the macros'
+  clock share adds up.

@@ -623,15 +623,23 @@ Port group          Outside delay Inside, ps    Use of the inside time
 =================== ============= ============= =========================================
 AXI inputs          585 ps        243           input buffer, about 20 um of wire, flop
 AXI outputs         585 ps        243           clock-to-output, buffer, wire to the pin
-AXI sender readies  585 ps        243           load enable of the channel's output register
-                                                through a split buffer tree, about 200 ps
+AXI sender readies  585 ps        243           load multiplexers of the channel's output
+                                                registers through a split buffer tree,
+                                                about 200 ps
 command inputs      360 ps        468           port flop
 result outputs      405 ps        423           port flop
-result ready        360 ps        468           load enable of the result register
+result ready        360 ps        468           ``res_valid``, the queue pointers and the
+                                                enables of the result interface's gates,
+                                                about 370 ps after the gates' lead and
+                                                setup
 =================== ============= ============= =========================================
 
-So every AXI port flop is placed within about 20 um of its pin, and the
-ready inputs drive nothing but their register's enable.
+So every AXI port flop is placed within about 20 um of its pin. The AR, AW
+and W readies drive only the load multiplexers of their channel's registers
+and never a clock gate, because synthesis leaves those registers ungated
+(Clocking and reset, Register gates). ``res_ready`` reaches the enables of
+the result interface's RTL gates, as in release 1.0. Sign-off's setup and
+hold slack on these paths covers both.
 
 Floorplan
 ---------
@@ -664,9 +672,9 @@ die, with a 2.16 um margin                316.764 x 211.14 um
 starting utilization                      64.1% (62.4% at the freeze)
 macro row                                 from the west core edge to the
                                           east core edge
-channel 1 (staging to reference)          26 um
+channel 1 (staging to reference)          28 um (26 um in run 016)
 channels 2, 3 and 5                       12 um
-channel 4 (between the vertex banks)      74.7 um
+channel 4 (between the vertex banks)      72.7 um (74.7 um in run 016)
 ========================================= ==============================
 
 The outline was set by the utilization, not by the macro row, and was
@@ -681,27 +689,390 @@ reaches in the frozen core.
 Clocking and reset
 ------------------
 
-There is one clock, ``core_clk``. Registers are grouped behind clock gates
-(wrapper ``clock_gate``) by unit: each lane, the SAH evaluator, the
-partition unit and the bin file are clocked only while they have work or
-are in reset. Every gate's enable includes its unit's reset, so that a
-synchronous reset reaches the registers behind a closed gate.
+There is one clock, ``core_clk``, at 900 ps. Every clock gate in the block
+is an integrated clock gate of the kit, a latch that is transparent while
+the clock is low, followed by an AND with the clock. The unit and register
+gates are ICGx2_ASAP7_75t_L, and the macro gates the stronger
+ICGx5_ASAP7_75t_L (Macro gates). ``ENA`` is the functional enable and ``SE``
+the test enable, and the gate passes a rising edge when either was high just
+before it. The gates are of three kinds.
+
+========= ===== ================================ ===================================== ============
+Kind      Gates Made by                          Enable                                Serves
+========= ===== ================================ ===================================== ============
+unit      111   the RTL, wrapper ``clock_gate``  the unit's work or its reset          27,162 flops
+macro     12    the RTL, each SRAM wrapper       the macro's chip enable ``ce``        one macro
+register  657   synthesis                        the load condition of its registers   9,256 flops
+========= ===== ================================ ===================================== ============
+
+The remaining 2,836 of the netlist's 39,254 flops are clocked by
+``core_clk`` directly. The grain at which a gate pays for itself is derived
+in Power (Where a gate pays).
+
+Unit gates
+~~~~~~~~~~
+
+The RTL gates whole units, or groups of registers within a unit, through the
+wrapper ``clock_gate``. Each gate below is named within its unit's instance,
+and the flop counts are those of the netlist, the same in release 1.0 and in
+the current layout.
+
+==================== ======================================= ============================== ============================================
+Unit                 Gate                                    Registers (flops)              Enable
+==================== ======================================= ============================== ============================================
+``g_lane[i].u_lane`` ``u_clock_gate``                        the lane's pipeline (1,269)    ``lane_valid``, or a plane in any stage, or
+                                                                                            ``rst``
+``u_bin_file``       ``u_premerge_gate``                     pre-merge data ``rec_q`` and   a setup record or a lane piece, or ``rst``
+                                                             ``piece_q`` (1,511)
+``u_bin_file``       ``g_axis[a].g_bin[b].u_gate``           one bin, 24 gates (3,936)      a hit on the bin in the pre-merge registers,
+                                                                                            or ``rst`` or ``bin_clear``
+``u_bin_file``       ``u_read_gate``                         ``bin_axis`` (1,312)           ``bin_done`` and the 9 cycles after it, or
+                                                                                            ``rst``
+``u_sah_eval``       ``u_gate``                              the decision pipeline (6,887)  ``bin_done`` or a step under way, or ``rst``
+``u_partition``      ``u_gate_unit``                         pass control, queue pointers   ``part_start``, ``part_done``, ``seg_free``
+                                                             and staging writes (1,120)     or an active pass, or ``rst`` or
+                                                                                            ``part_abort``
+``u_partition``      ``u_gate_up``                           stages 1 to 5 (1,739)          stages 1 to 5 advance, or ``rst`` or
+                                                                                            ``part_abort``
+``u_partition``      ``u_gate_down``                         stages 6 to 8 (1,071)          stages 6 to 8 advance, or ``rst`` or
+                                                                                            ``part_abort``
+``u_partition``      ``u_gate_node``                         node constants (341)           ``part_start`` or ``rst``
+``u_partition``      ``g_rec_entry[i].u_entry_gate``         one record queue entry, 4      a record arrives for the entry, or ``rst``
+                                                             gates (684)
+``u_partition``      ``g_ref_entry[i].u_entry_gate``         one reference queue entry, 8   read data arrives for the entry, or ``rst``
+                                                             gates (2,048)
+``u_setup``          ``g_raw_bounds[e].u_bounds_gate``       raw bounds of one entry, 4     read data for the entry, ``grid_start``
+                                                             gates (768)                    (entry 0), or ``rst``
+``u_setup``          ``g_raw_vertex[e].u_vertex_gate``       raw triangle of one entry, 2   vertex read data for the entry, or ``rst``
+                                                             gates (576)
+``u_setup``          ``g_record[r].g_axis[a].u_record_gate`` one axis of one record store   that axis of the entry is converted, or
+                                                             entry, 12 gates (816)          ``rst``
+``u_setup``          ``u_push_gate``                         ``pass_rec`` (196)             ``push`` or ``rst``
+``u_plane_dispatch`` ``g_store[s].u_store_gate``             one triangle store entry, 8    a new reference is taken into the entry, or
+                                                             gates (1,352)                  ``rst``
+``u_plane_dispatch`` ``g_queue[s].u_queue_gate``             one plane queue slot, 32 gates a plane is written into the slot, or ``rst``
+                                                             (512)
+``u_res_if``         ``g_entry[i].u_gate``                   one result queue entry, 7      the beat is written into the entry
+                                                             gates (896)
+``u_res_if``         ``u_data_gate``                         ``res_data`` (128)             the output register loads
+==================== ======================================= ============================== ============================================
+
+Every unit gate whose registers have a reset value has the unit's
+synchronous reset in its enable, so the reset reaches those registers while
+the gate would otherwise be closed (design review, R8). The result
+interface's gates serve only the queue entries and ``res_data``, which have
+no reset and are not used while the queue is empty and ``res_valid`` is
+low, so their enables leave the reset out.
+
+A bin holds 168 bits (Bin contents), but the SAH sweep never reads the
+entry count of bin 7 or the exit count of bin 0, so synthesis removes those
+32 bits of each axis from the bins and from ``bin_axis``. That leaves 3,936
+flops in the 24 bins and 1,312 in ``bin_axis``.
+
+The bin file's read-modify-write loop runs through the bins' gates. The
+pre-merge stage is split between two clocks. Its valid bits, ``rec_valid_q``
+and ``piece_hit_q`` (25 flops), are on ``core_clk`` directly and are reset
+and loaded in every cycle, so they are 0 in the cycle after one without
+input. Only its data, ``rec_q`` and ``piece_q``, is behind
+``u_premerge_gate`` and holds its value while that gate is closed. A bin's
+gate opens on a hit, which needs ``rec_valid_q`` or the bin's bit of
+``piece_hit_q``, or on ``rst`` or ``bin_clear``, so held data is never
+merged a second time. A bin written in one cycle is seen by every writer in
+the next, as in release 1.0, and the loop has no multicycle or false path.
+Synthesis adds no gate behind an RTL gate, and therefore none in the loop.
+
+Macro gates
+~~~~~~~~~~~
+
+Each SRAM wrapper (``sram_256x128``, ``sram_256x32`` and ``sram_64x256``)
+clocks its macro through its own gate, ``u_clock_gate``, enabled by the
+macro's chip enable ``ce`` and opened by ``scan_en`` at ``SE``. ``ce`` is
+high in a cycle with a write of the macro's bank or a granted read of it
+(Bank schedule). It still drives the macro's ``ce_in``, and a macro is
+clocked exactly in the cycles that access it. The layout gives each macro
+gate the stronger ICGx5_ASAP7_75t_L (``MACRO_CLOCK_GATE`` in the flow
+settings), because the macro's clock pin is a 25 fF load. It has the same
+pins as the RTL's ICGx2_ASAP7_75t_L on a footprint three sites wider.
+
+The macros have no reset. The readers' requests and the writers' enables
+come from registers that the reset clears at the end of its first cycle. An
+access already issued therefore completes in that cycle. After it ``ce``
+stays low, and the macros are not clocked until the reset ends. The buffers'
+contents carry no meaning after a reset, because a slot is read only after
+it has been written in the current node (Slot credits), and the write
+engine reads a staging entry only after partition has written it.
+
+The testbench's macro models (``tb/macros``) drive ``rd_out`` unknown after
+every clock edge without a read. With the clock gated, a cycle without an
+access has no edge, and ``rd_out`` keeps the value of the last access, which
+is the data of the last read or unknown after a write. The RTL registers
+read data only in the cycle after a granted read, so its function is
+unchanged. Note, however, that a read register that loaded a cycle late
+would now see the held read data, which is still correct unless the bank
+was accessed again in the cycle after the read. The testbench catches such a
+fault only in that case. This limit of detection stays open (design review,
+G3), because the testbench is locked as released. The mutant check on the
+gated RTL catches the same mutants as on release 1.0.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Synthesis puts an ICGx2_ASAP7_75t_L gate on every load enable that 8 or
+more register bits share outside an RTL gate, in place of the load
+multiplexer on each bit, and puts none behind an RTL gate. A gate's enable
+is the load condition of its registers. A synchronous reset is a load, so
+the condition includes the reset, and a reset reaches registers behind a
+closed gate as it does for the unit gates.
+
+Synthesis leaves ungated the channel registers that an AXI ready input
+loads: the AR register ``u_axi_rd.u_ar``, the AW register ``u_axi_wr.u_aw``
+and the W output registers of ``u_axi_wr`` (``m_axi_w*`` and ``w_beat``).
+The flow settings list them in ``SYNTH_CLOCK_GATE_EXCEPT``. Their 481 bits
+keep their load multiplexers, so that ``m_axi_arready``, ``m_axi_awready``
+and ``m_axi_wready`` end at flops (Port budgets). A gate there would need
+the ready settled before the gate's early clock, which the time left after
+the ready's input delay does not allow. The exception removes 36 gates, and
+they are exactly those that the three readies reached (8 for
+``m_axi_arready``, 8 for ``m_axi_awready`` and 20 for ``m_axi_wready``).
+
+On the current RTL synthesis makes 657 gates over 9,256 bits, of 8 to 15
+bits each: 247 in fetch, 114 in the write engine, 87 in node control, 72 in
+the read engine, 59 in the command interface and 78 in setup and the
+buffers. In a netlist a register gate is named ``clockgate$_N`` after the
+instance path of the module whose registers it serves, for example
+``u_axi_rd.u_skid.u_spill.clockgate$_3``.
+
+Macro clock taps
+~~~~~~~~~~~~~~~~
+
+The macros' inputs have a hold time of 50 ps, so a macro clocked with the
+registers would need hold buffers on every input. Before the clock tree is
+built, the flow takes each macro gate's ``CLK`` pin off the clock, so the
+tree balances the registers alone. After the tree is built, each gate is
+placed beside its macro's clock pin, so that the gated clock wire is short
+and the tap sees one small load. A gate at the mouth of the channel was
+tried and given up, because its long gated clock wire, down the channel to
+the lower macro of a stacked column, brought that macro's pin 50 to 90 ps
+after its aim at FF.
+
+The flow then hangs each gate on a tap of the register tree. The aim is to
+bring the macro's clock pin ``MACRO_CLOCK_LEAD`` (60 ps) ahead of the
+earliest register that launches into the macro, at the fast corner. The
+flow tries each gate on up to ``MACRO_TAP_TRIES`` (10) taps and times each
+try with its own wire, starting from the latest tap that should meet the
+aim. It keeps the first tap that meets the aim, or else the one that gives
+the earliest pin arrival. Taps farther than ``MACRO_TAP_REACH`` (60 um) from
+the gate are tried only where none lies within that reach, because a long
+wire on a trunk net slows every register below it. The gate's cell and tap are then kept from repair.
+
+Hold at a macro input needs the 50 ps input hold, the 8 ps hold
+uncertainty and about 6 ps for the 5% derates. The 60 ps lead covers the
+hold and the uncertainty, and the launching flop's clock-to-output (about
+35 ps at FF) covers the derates with room to spare. Note that the lead is an
+aim and not a guarantee. Where a macro's pin arrives later than its aim, hold repair
+buffers that macro's inputs. The project's layout report (``make
+clock-report``) prints every macro's clock arrival at both corners, and the
+run record of each layout gives the arrivals that it achieved.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate needs its enable settled before the rising edge at its ``CLK`` pin.
+The timer checks this as a clock gating setup check, which sign-off times at
+SS with the same derates and uncertainty as the registers. A register gate's
+enable comes from the same logic as the select of the load multiplexer that
+it replaces, and a unit gate's from its unit's control registers. Both kinds
+sit on the register tree ahead of the registers they serve, by the gate's
+delay and the branch behind it. An enable therefore has the period less the
+gate's setup and less that lead. No AXI ready reaches a gate (Register
+gates). ``res_ready`` reaches the enables of the result interface's gates
+(``u_res_if.g_entry[*].u_gate`` and ``u_res_if.u_data_gate``), as in
+release 1.0, and about 370 ps of its 468 ps inside time remain after the
+gate's lead and setup (Port budgets).
+
+A macro gate's ``CLK`` pin is early. It leads the registers that launch into
+the macro by the macro's lead plus the gate's own delay and its wire down
+the channel to the macro's pin. Its enable is the same net as ``ce_in`` and
+is launched by the same registers. It has the period less that lead and less
+the gate's setup, which makes its check tighter than that of ``ce_in``.
+
+An enable launched by registers meets hold because a gate's ``CLK`` is at
+or before the clock of those registers. ``res_ready`` is launched
+outside the block, so the hold of its paths into the result interface's
+gates rests on the port's minimum input delay (0 ps from the mean clock
+arrival), and sign-off's hold timing at SS and FF checks it.
+
+The routed layout of commit d29f02e, a layout under development and not the
+sign-off run, gives the worst enable slacks below, with the sign-off
+constraints, derates and extracted parasitics. Its macro gates still have
+the RTL's ICGx2_ASAP7_75t_L, and its AXI channel registers still have
+register gates. The run record of the layout that signs the gating off gives
+the slacks of that layout at SS and FF.
+
+=============== ============ ============ ============ ============
+Gates           Setup at SS  Hold at SS   Setup at FF  Hold at FF
+=============== ============ ============ ============ ============
+unit            102.3 ps     150.6 ps     294.7 ps     75.9 ps
+macro           86.7 ps      376.2 ps     424.2 ps     198.1 ps
+register        24.7 ps      57.3 ps      142.2 ps     23.0 ps
+=============== ============ ============ ============ ============
+
+In that layout the worst register gate paths started at ``m_axi_arready``
+(setup) and ``m_axi_awready`` (hold). Synthesis now leaves those registers
+ungated, so those paths now end at flops and the register row no longer
+describes the current netlist. The enables of the macro gates have 42 to 118 ps less
+setup slack at SS than the same macros' ``ce_in``.
+
+Resets
+~~~~~~
 
 ``por_n`` and ``rst_n`` each pass a two-flop synchronizer (wrapper
 ``sync_2ff``). ``por_n`` low also holds the builder reset. The synchronized
 resets are replicated by one flop per unit and applied synchronously. The
 AXI port registers and outstanding counts are reset by the power-on reset
 alone, so that a builder reset drains the port (interface specification,
-Reset).
+Reset). A reset reaches every register that has a reset value, gated or
+not, because the unit and register gates open for it. The macros have no
+reset.
+
+Scan
+~~~~
 
 Scan uses the SDFH flop, which has only an inverted output, in 16 chains
 balanced to within one flop and stitched by placement. Each chain takes the
 flops of one strip of the die, clock gate branch by branch, and is
 reordered after the clock tree so that neighbours share a clock leaf,
-because a link between branches needs hold buffers at the fast corner.
-``scan_en`` drives
-the SE pin of every clock gate. The scan ports stand in the RTL, with the
-outputs tied low, and the chains are inserted after placement.
+because a link between branches needs hold buffers at the fast corner. The
+scan ports stand in the RTL, with the outputs tied low, and the chains are
+inserted after placement.
+
+``scan_en`` drives the ``SE`` pin of every gate, unit, macro and register
+gates alike, because the flow's scan swap connects the ``SE`` pin of each
+ICG to ``scan_en``. In shift every flop and every macro is therefore clocked
+in every cycle. In capture (``scan_en`` 0) each gate follows its functional
+enable. In shift the macros may also be written, as in release 1.0, since
+their chip and write enables come from scan flops.
+
+``scan_en`` must have settled at every gate's ``SE`` pin before the capture
+edge. A gate that still sees ``SE`` high passes that edge whatever its
+enable, and neither mode times the fall, because functional mode holds
+``scan_en`` at 0 and shift mode holds it at 1. The tester therefore gives at
+least one shift-clock period (10 ns) between the last shift edge and the
+capture edge.
+
+Power
+-----
+
+The block must draw at most 90 mW at the workload, which is 360 mW for four
+copies. The power check takes its figure from the typical libraries (TT,
+0.7 V), with the activity of the bench's workload run at
+the 900 ps clock, and adds 2 mW for each of the twelve macros to their
+Liberty power, as the sign-off limits state. The hand-off sheet's targets
+are at SS (0.63 V), so the figure is a typical-corner estimate. Every figure
+that holds the macros' Liberty power rests on their typical-only views and
+is an estimate too.
+
+Release 1.0 drew 111.8 mW (run 017, broken down in run 019). Most of it ran
+in every cycle. The macros' clock pins take 1.345 pJ on each edge whether a
+macro is accessed or not (35.87 mW in all), and 12,092 flops were clocked
+by ``core_clk`` directly. The plan gates each macro by its access and lets
+synthesis gate registers by their load enables (Clocking and reset). The
+estimate that the plan rests on is the power check of the routed layout of
+commit d29f02e, a development layout, on the same workload. It gives
+73.25 mW per copy, 16.75 mW within the goal, and the macros' clock pins
+draw 11.80 mW of it, in line with their mean access share of 32.9%. That
+layout still gated the 481 bits of AXI channel registers that synthesis now
+leaves ungated (Register gates). Clocked in every cycle, they add at most
+about 0.9 mW to the estimate (481 flops at 1.63 fJ a cycle, Where a gate
+pays), besides their load multiplexers.
+
+========================================== =========== ===========
+Group, mW                                  Release 1.0 Plan
+========================================== =========== ===========
+macro: Liberty power, and 2 mW per macro   62.20       37.81
+                                           (38.20 +    (13.81 +
+                                           24.00)      24.00)
+sequential                                 25.46       14.50
+clock tree and clock gates                 11.07       8.09
+combinational                              13.02       12.85
+total per copy (goal 90)                   111.75      73.25
+total for four copies (goal 360)           447.0       293.0
+internal, cells only                       68.21       32.78
+switching, cells only                      17.50       14.48
+leakage, cells only                        2.04        2.00
+========================================== =========== ===========
+
+The last three rows sum the cells without the 24 mW added for the macros.
+By unit, with each macro at its Liberty power alone and the top-level cells
+in rows of their own:
+
+========================================== =========== ===========
+Unit, mW                                   Release 1.0 Plan
+========================================== =========== ===========
+vertex buffer                              19.93       7.23
+reference buffer                           13.47       6.42
+staging buffer                             6.84        2.08
+setup                                      4.45        4.15
+partition                                  3.95        4.04
+lane                                       3.18        3.19
+bin file                                   2.90        2.92
+fetch                                      6.41        2.90
+read engine                                3.05        1.80
+write engine                               3.08        1.11
+plane dispatcher                           0.79        0.80
+node control                               1.77        0.08
+command interface                          1.39        0.21
+clock tree from ``core_clk``               8.31        4.07
+clock tree behind gates                    2.69        3.35
+repair buffers                             3.79        2.86
+hold buffers                               0.52        1.00
+others, each under 0.6                     1.23        1.03
+sum of the cells                           87.75       49.25
+added for the macros                       24.00       24.00
+========================================== =========== ===========
+
+Where a gate pays
+~~~~~~~~~~~~~~~~~
+
+A gate costs its own clock pin in every cycle. Each flop behind a closed
+gate saves its clock pin and its share of the leaf wiring. The typical
+Liberty of the sequential cells (LVT, TT, 0.7 V) gives these energies per
+cycle at a clock slew of 20 ps, with the 0.23 fF of leaf wire per clock sink
+of the development layout:
+
+============================ ========== =========== ========== ============
+Clock pin                    Internal   Pin         Wire       Total
+============================ ========== =========== ========== ============
+ICGx2, gate closed           0.38 fJ    2.27 fF,    0.11 fJ    1.60 fJ
+                                        1.11 fJ
+ICGx2, gate open             1.29 fJ    1.11 fJ     0.11 fJ    2.51 fJ
+SDFHx1                       1.28 fJ    0.49 fF,    0.11 fJ    1.63 fJ
+                                        0.24 fJ
+============================ ========== =========== ========== ============
+
+A gate whose enable is high in a share ``d`` of the cycles pays for itself
+over ``N`` flops when ``1.63 N (1 - d) > 1.60 + 0.91 d``, so it breaks even at
+
+``N = (1.60 + 0.91 d) / (1.63 (1 - d))``.
+
+========================= ===== ===== ===== ===== ===== =====
+Enable high, ``d``        0     0.2   0.5   0.7   0.8   0.9
+Flops to break even       1.0   1.4   2.5   4.6   7.1   14.8
+========================= ===== ===== ===== ===== ===== =====
+
+Synthesis does not know an enable's duty, so the grain of 8 bits is chosen
+to pay up to a duty of about 0.8. Smaller groups would save at most a few
+microwatts each, and every gate adds an enable check and a sink to the
+tree. In the workload on the layout of commit d29f02e, 534 of its 693
+register gates were open in at most 20% of the cycles, and 29 in 80% or
+more. A gate also removes the load
+multiplexer of each bit, which this balance leaves out.
+
+For a macro the balance is far larger. Its clock pin takes 1.345 pJ on each
+edge whatever ``ce_in`` is, which is 2.99 mW per macro at 1.11 GHz, against
+about 2 fJ a cycle for one gate's clock pin. Note that this saving comes
+from the macro model's clock pin. A compiled SRAM stops its internal clock
+with its chip enable, and gating it would save less.
 
 Unit interfaces
 ---------------
