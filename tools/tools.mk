@@ -50,6 +50,11 @@ endef
 # passes the reference on, so that the flow's own make fills it in from config.mk.
 export CTS_SKEW_ARGS = -max_skew $$(CTS_MAX_SKEW)
 
+# The layout tool's hold repair pads every endpoint below the margin and then goes on
+# buffering endpoints that already meet it. Its own option keeps it to the endpoints
+# that miss; the flow's hold repairs pass these arguments.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Messages of the layout tool's timer, beside the standard ones, that tell of a
 # constraint naming nothing; the flow check fails on them.
 FLOW_CHECK_MESSAGES := STA-9730
