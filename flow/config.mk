@@ -95,6 +95,7 @@ export HOLD_SLACK_MARGIN = 5
 # The platform's adjustment of 0.25 on M2 to M7 and clock layers M4 to M7 stand,
 # as in the congestion trial. The route stops on overflow, and route.tcl gives
 # spare slack back for leakage.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 
 # detailed route and fill
@@ -106,7 +107,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 0
+# Hold repair keeps only to the endpoints that miss its margin, so the ECO aims
+# 6 ps past zero: the wires that it routes again read up to 3.3 ps less hold
+# slack in the final extraction than in its own estimate (a scan shift endpoint
+# repaired to +3.1 ps read -0.2 ps, and one repaired to +4 ps read +1.1 ps).
+export ECO_HOLD_MARGIN = 6
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -41,11 +41,11 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || $shift_hold_sl
     repair_timing -setup -setup_margin $setup_margin -verbose
   }
   if {$hold_slack < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
   }
   if {$shift_hold_slack < $hold_margin} {
     begin_shift_timing
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
     end_shift_timing
   }
 

@@ -114,7 +114,7 @@ check_floorplan: $(CHECK_DB)
 # clock tree, macro clock taps and timing repair behind the tree
 cts: $(RESULTS)/4_cts.odb
 
-CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl scan_reorder.tcl scan_shift.tcl report_stage.tcl)
+CTS_HOOKS := $(addprefix $(REPO)/flow/,config.mk cts.tcl post_cts.tcl scan_reorder.tcl scan_shift.tcl report_stage.tcl) $(REPO)/tools/tools.mk
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC)
 	$(ORFS) do-cts
@@ -122,7 +122,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FLOW_SDC)
 # global route and repair on its wires; it stops on overflow
 route: $(RESULTS)/5_route.odb
 
-ROUTE_HOOKS := $(addprefix $(REPO)/flow/,config.mk route.tcl report_stage.tcl)
+ROUTE_HOOKS := $(addprefix $(REPO)/flow/,config.mk grt_repair.tcl route.tcl report_stage.tcl) $(REPO)/tools/tools.mk
 
 # On overflow the stage stops and leaves the congestion picture.
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
@@ -143,7 +143,7 @@ export SBVH_ROUTE_SPEF := $(RESULTS)/5_route.spef
 $(RESULTS)/5_route.spef: $(RESULTS)/5_route.odb $(REPO)/flow/extract.tcl
 	SBVH_EXTRACT_DB=$< SBVH_EXTRACT_SPEF=$@ $(call run_layout_script,$(REPO)/flow/extract.tcl,$(REPORTS)/5_route_extract.log)
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/flow/eco.tcl $(REPO)/flow/scan_shift.tcl $(REPO)/flow/report_stage.tcl
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_route.spef $(REPO)/flow/config.mk $(REPO)/flow/eco.tcl $(REPO)/flow/scan_shift.tcl $(REPO)/flow/report_stage.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 
 # final database, DEF, netlist and parasitics, GDS merged with the kit's cells,

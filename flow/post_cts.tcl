@@ -287,13 +287,14 @@ report_checks -path_delay min -scene fast -group_path_count 20 -format end > $::
 report_checks -path_delay min -scene fast -digits 1 >> $::env(REPORTS_DIR)/cts_hold_before.txt
 report_checks -path_delay max -scene slow -digits 1 > $::env(REPORTS_DIR)/cts_setup_before.txt
 
-# repair at both corners in functional mode
-repair_timing_helper
+# repair at both corners in functional mode, hold only at the endpoints that
+# miss the margin
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # repair hold in scan shift too
 source $::env(SBVH_ROOT)/flow/scan_shift.tcl
 begin_shift_timing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 end_shift_timing
 
 detailed_placement
