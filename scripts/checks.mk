@@ -84,6 +84,19 @@ views-check:
 	@$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(CHECKS_BUILD)/views > $(CHECKS_BUILD)/views/views.log 2>&1; \
 	status=$$?; grep -E "^views (lef|timing): (size|obstructions|[0-9]+ (signal|ports)|slow|fast)|^views: |VIEWS CHECK" $(CHECKS_BUILD)/views/views.log; exit $$status
 
+# Estimate of an idle copy's power (clock running, no node in flight): the final
+# netlist simulated through reset and an idle window, and the sign-off power
+# check's timer set-up read with that window's activity. A report, not a check.
+SIGNOFF_FOLDER ?= $(CHECKS_REPO)/build/signoff/sbvh_builder
+
+.PHONY: idle-power
+
+idle-power:
+	@cd $(CHECKS_REPO) && tools/idle_sim.sh -o $(CHECKS_BUILD)/idle/sim $(CHECK_NETLIST)
+	@cd $(CHECKS_REPO) && python3 scripts/idle_power.py $(SIGNOFF_FOLDER) $(CHECKS_BUILD)/idle/sim/idle.vcd \
+	  $(CHECKS_BUILD)/idle --limits signoff/sbvh_builder.limits.toml > $(CHECKS_BUILD)/idle/idle_power.txt
+	@cat $(CHECKS_BUILD)/idle/idle_power.txt
+
 # Each check run once on a bad input (scripts/bad_inputs.py), where it must fail
 # with its own FAIL line; the target fails if any of them passes or cannot start.
 BAD_DIR := $(CHECKS_BUILD)/bad
