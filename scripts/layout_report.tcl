@@ -152,8 +152,46 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   puts "layout report: parasitics estimated from placement, since LAYOUT_SPEF is not set, so every figure is an estimate"
 }
 
-# Time the tree without derates, so that the figures are the nominal insertion delay at this corner.
 set_propagated_clock [all_clocks]
+
+# Worst enable slack of each kind of clock gate, with the constraints' derates and
+# uncertainty: the gates of the SRAM wrappers (macro), those that synthesis added
+# (register, named clockgate$) and the RTL's own gates in the units (unit).
+set gate_slack [dict create macro {} register {} unit {}]
+set gate_count [dict create macro 0 register 0 unit 0]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $cell]
+  if {[string match *clockgate\$* $name]} {
+    set kind register
+  } elseif {[string match *.u_sram*.u_clock_gate* $name]} {
+    set kind macro
+  } else {
+    set kind unit
+  }
+  dict incr gate_count $kind
+  set pin [get_pins $name/ENA]
+  foreach side {max min} {
+    set value [get_property $pin slack_$side]
+    if {$value ne "" && abs($value) < 1e6} {
+      dict lappend gate_slack $kind [list $side $value $name]
+    }
+  }
+}
+foreach kind {unit macro register} {
+  set line [format "layout report: %s gates %d, enable" $kind [dict get $gate_count $kind]]
+  foreach side {max min} label {setup hold} {
+    set values [lsearch -all -inline -index 0 [dict get $gate_slack $kind] $side]
+    if {[llength $values] == 0} {
+      append line " $label: no timed enable"
+      continue
+    }
+    set worst [lindex [lsort -real -index 1 $values] 0]
+    append line [format " %s %.1f ps (%s)" $label [lindex $worst 1] [lindex $worst 2]]
+  }
+  puts $line
+}
+
+# Time the tree without derates, so that the figures are the nominal insertion delay at this corner.
 unset_timing_derate
 set clock [lindex [all_clocks] 0]
 if {$clock eq ""} {
