@@ -7,9 +7,9 @@ crossbar. It is hardened once and placed four times, once in each build
 engine. This page gives you what you need to place, connect, power and time
 the four copies at the chip level from the views, without the RTL. The
 ports and their behaviour are in the interface specification (Interface of
-sbvh_builder). Every figure below comes from run 017, ``make signoff`` on a
-clean checkout of release 1.0 (the README names the commit), after which
-the release sign-off (run 018) passed on the same build.
+sbvh_builder). Every figure below comes from run 023, ``make signoff`` on a
+clean checkout of release 1.1 (the README names the commit), after which
+the release sign-off (run 024) was run on the same build.
 
 Views
 -----
@@ -61,25 +61,47 @@ block's tree is built from the pin, and every port budget counts from the
 mean clock arrival at the registers, represented by one reference register.
 
 ==================================== ================ ================
-Figure, run 017                      SS               FF
+Figure, run 023                      SS               FF
 ==================================== ================ ================
-register insertion delay, min to max 342.2 to 372.1   202.1 to 227.3
+register insertion delay, min to max 326.3 to 362.2   192.9 to 216.7
                                      ps               ps
-mean register insertion delay        356.9 ps         215.2 ps
-reference register, early to late    321.8 to 374.8   195.6 to 226.6
+mean register insertion delay        344.9 ps         204.6 ps
+reference register, early to late    306.8 to 363.2   184.4 to 214.9
                                      ps               ps
-register skew                        29.9 ps          25.2 ps
-port registers against the mean      -9.2 to +10.6 ps -8.4 to +9.0 ps
-macro clock pins against the mean    175.2 ps earlier 102.9 ps earlier
+register skew                        35.8 ps          23.7 ps
+port registers against the mean      -16.9 to +11.4   -9.3 to +7.2 ps
+                                     ps
+macro clock pins against the mean    153.2 ps earlier 88.3 ps earlier
 ==================================== ================ ================
 
-Sign-off gives 30.3 ps of clock skew and 10.0 ps of port register offset in
-the same run. The chip's tree has to deliver ``core_clk`` to the pin and
+Sign-off gives 33.5 ps of clock skew and 15.2 ps of port register offset in
+the same run (release 1.0: 30.3 ps and 10.0 ps). The macro clock pins are
+the outputs of the macros' clock gates, and their arrival is inside the
+block. The chip's tree has to deliver ``core_clk`` to the pin and
 clock the chip's registers on these ports at the block's mean register
-arrival, which sign-off puts at 350.6 ps after the clock source at SS and
-213.0 ps at FF. A tree builder that reads the clock tree path arcs does
+arrival, which sign-off puts at 335.7 ps after the clock source at SS and
+200.9 ps at FF. A tree builder that reads the clock tree path arcs does
 this when it treats the pin as a sink with that insertion delay. Every
 budget below assumes it.
+
+Clock gating
+------------
+
+Inside the block ``core_clk`` reaches most registers through clock gates
+(the specification, Clocking and reset): 111 gates of the RTL in the units,
+657 gates that synthesis added on shared load enables, and one gate in front
+of each of the twelve SRAM macros, enabled by that macro's chip enable.
+Nothing of this shows at the pins. The timing models and the insertion
+delay above already hold the gates. Two rules reach the chip:
+
+* ``scan_en`` opens every gate through its ``SE`` pin, so that shift clocks
+  every flop and every macro. Neither mode times the fall of ``scan_en``
+  before the capture edge, so the tester must leave at least one shift-clock
+  period (10 ns) between the last shift edge and the capture edge, and the
+  chip's ``scan_en`` tree must settle within it.
+* An idle copy (clock running, no node in flight) keeps its macros' and most
+  registers' clocks stopped, so gating ``core_clk`` at the chip saves less
+  than it did in release 1.0 (Power below).
 
 Resets
 ------
@@ -121,21 +143,22 @@ views-check``).
 Ports             Input      Output     Setup at SS, Setup at SS, Hold at FF,  Hold at FF,
                   delay      delay      sign-off     model        sign-off     model
 ================= ========== ========== ============ ============ ============ ============
-AXI inputs        585 ps                13.9 ps      12.8 ps      13.0 ps      13.5 ps
-AXI outputs                  585 ps     89.8 ps      64.0 ps      43.8 ps      27.5 ps
-command, result              405 ps     317.3 ps     285.5 ps     46.4 ps      29.0 ps
+AXI inputs        585 ps                26.7 ps      23.1 ps      9.3 ps       8.9 ps
+AXI outputs                  585 ps     103.0 ps     72.4 ps      40.1 ps      23.9 ps
+command, result              405 ps     320.5 ps     284.4 ps     39.9 ps      23.4 ps
 outputs
-command, result   360 ps                104.9 ps     101.5 ps     16.9 ps      18.2 ps
+command, result   360 ps                110.9 ps     107.3 ps     7.6 ps       6.5 ps
 inputs
 ================= ========== ========== ============ ============ ============ ============
 
-The AXI write-ready input is the tightest port. The models agree with the
-flat timing on inputs to within 11 ps. On outputs they read 12 to 36 ps
+The AXI write-ready input is the tightest port for setup, and the command
+and result inputs for hold at FF. The models agree with the
+flat timing on inputs to within 5.1 ps. On outputs they read 12 to 42 ps
 less slack, because sign-off credits each output path with the part of the
 tree that its register shares with the reference register, and a chip
 register shares none of it. Use the models' figures. In mode ``shift``
 every port has a tester budget of 3 ns, and sign-off's worst slack over all
-paths is 824 ps for setup at SS and 8.0 ps for hold at FF.
+paths is 810.7 ps for setup at SS and 5.1 ps for hold at FF.
 
 Pins and keep-outs
 ------------------
@@ -170,20 +193,44 @@ vertical axis (MY) has its command and result pins on the east edge and its
 straps and M5 pins at 316.764 um less their x, so check those against the
 chip's strap pitch and M5 tracks before you mirror a copy.
 
-============================== ======================================
-Figure, run 017                Value
-============================== ======================================
-power at the workload          111.8 mW per copy, 447 mW for four
-of which macros, Liberty power  62.2 mW
-of which clock network         11.1 mW
-leakage                        2.0 mW
-static IR drop, block's share  8.1 mV (1.16% of 0.7 V), limit 2.5%
-============================== ======================================
+========================================= ============ =============
+Figure, run 023, TT and 0.7 V              Per copy     Four copies
+========================================= ============ =============
+power at the workload (goal 90 mW a copy) 72.9 mW      291.6 mW
+macros: Liberty power and 2 mW a macro    37.8 mW      151.3 mW
+sequential                                14.5 mW      57.9 mW
+clock tree and clock gates                7.7 mW       30.8 mW
+combinational                             12.9 mW      51.6 mW
+of all cells: leakage                     2.0 mW       8.0 mW
+idle copy, estimate: cells                10.5 mW      42.0 mW
+idle copy, estimate: with 2 mW a macro    34.5 mW      138.0 mW
+static IR drop, block's own               5.6 mV       in each copy
+IR drop, share of 0.7 V (limit 2.5%)      0.80%        in each copy
+========================================= ============ =============
 
-The power comes from the bench's workload run (``+test=workload``) at
-900 ps, with activity from a simulation without cell delays, so glitch power
-is left out. The IR drop is the block's own, from its M9 straps down, with
-each SRAM macro taken as 2 mW at full clock. The chip's drop to the M9
+Release 1.0 drew 111.8 mW per copy (447 mW for four) with an IR drop of
+8.1 mV. The power check takes its figures from the typical libraries at TT
+and 0.7 V, and the IR check takes its drop at the same corner and supply,
+with the workload's power. At the hand-off sheet's slow corner (SS,
+0.63 V) neither was measured. The power comes from the bench's workload run
+(``+test=workload``) at 900 ps, with activity from a simulation without cell
+delays, so glitch power is left out. The four groups sum to the figure per
+copy. The limits add 2 mW for each of the twelve SRAM macros to their
+Liberty power; the macros' own Liberty power is 13.8 mW, of which 11.8 mW at
+their clock pins, which the gates stop in cycles without access. A compiled
+SRAM stops its own clock with its chip enable, so the saving against release
+1.0 rests on the macro model and is smaller on such a macro.
+
+The idle figures estimate a copy with the clock running and no node in
+flight: the final netlist simulated without delays through reset and 2,000
+idle cycles, with the command port empty, every ready input high and no
+response, and that activity read in the power check's own timer set-up
+(``make idle-power``). The cells draw 10.5 mW, most of it in the clock tree
+and at the clock pins of flops that idle leaves clocked; with the limits'
+2 mW a macro, which the power check would add whatever the macro's clock
+does, 34.5 mW. Stopping ``core_clk`` at the chip would save about that
+much in an idle copy. The IR drop is the block's own, from its M9 straps
+down, with each SRAM macro taken as 2 mW at full clock. The chip's drop to the M9
 straps adds to it, so the chip grid must hold its own share to what is left
 of the chip's budget.
 
@@ -218,7 +265,8 @@ all), plus the routing channels north and west of each copy. The chip's
 floorplan must put each copy's origin on the chip's M9 strap pitch of
 21.6 um and its pins on the chip's M4 and M5 tracks. The chip's grid must bring M9 straps of both nets over each copy at
 the block's strap positions, leave M8 over the block to the block's own
-straps, and keep its own drop so that the sum with the block's 1.16% stays
-within the chip's budget. Each copy draws about 112 mW at the workload, and
+straps, and keep its own drop so that the sum with the block's 0.80% (5.6 mV at TT and
+0.7 V) stays within the chip's budget. Each copy draws about 73 mW at the
+workload (292 mW for four) and about 11 mW in its cells when idle, and
 the chip's clock tree must balance four ``core_clk`` pins as sinks of
-about 351 ps (SS) insertion delay against the registers that talk to them.
+about 336 ps (SS) insertion delay against the registers that talk to them.

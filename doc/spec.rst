@@ -903,11 +903,13 @@ gates rests on the port's minimum input delay (0 ps from the mean clock
 arrival), and sign-off's hold timing at SS and FF checks it.
 
 The routed layout of commit d29f02e, a layout under development and not the
-sign-off run, gives the worst enable slacks below, with the sign-off
-constraints, derates and extracted parasitics. Its macro gates still have
-the RTL's ICGx2_ASAP7_75t_L, and its AXI channel registers still have
-register gates. The run record of the layout that signs the gating off gives
-the slacks of that layout at SS and FF.
+sign-off run, gave the worst enable slacks below, with the sign-off
+constraints, derates and extracted parasitics. Its macro gates still had
+the RTL's ICGx2_ASAP7_75t_L, and its AXI channel registers still had
+register gates. The record of release 1.1 (run 023) gives the slacks of the
+signed-off layout at SS and FF, which the layout report prints (``make
+clock-report``): 86.0 ps or more for setup at SS and 64.5 ps or more for
+hold at FF over all 780 gates.
 
 =============== ============ ============ ============ ============
 Gates           Setup at SS  Hold at SS   Setup at FF  Hold at FF
@@ -977,28 +979,29 @@ in every cycle. The macros' clock pins take 1.345 pJ on each edge whether a
 macro is accessed or not (35.87 mW in all), and 12,092 flops were clocked
 by ``core_clk`` directly. The plan gates each macro by its access and lets
 synthesis gate registers by their load enables (Clocking and reset). The
-estimate that the plan rests on is the power check of the routed layout of
-commit d29f02e, a development layout, on the same workload. It gives
-73.25 mW per copy, 16.75 mW within the goal, and the macros' clock pins
-draw 11.80 mW of it, in line with their mean access share of 32.9%. That
-layout still gated the 481 bits of AXI channel registers that synthesis now
-leaves ungated (Register gates). Clocked in every cycle, they add at most
-about 0.9 mW to the estimate (481 flops at 1.63 fJ a cycle, Where a gate
-pays), besides their load multiplexers.
+estimate that the plan rested on was the power check of the routed layout
+of commit d29f02e, a development layout, on the same workload: 73.25 mW
+per copy (run 020). Release 1.1 (run 023) draws 72.90 mW per copy, 17.10 mW
+within the goal, and the macros' clock pins draw 11.80 mW of it, in line
+with their mean access share of 32.9%. The 481 bits of AXI channel
+registers that synthesis leaves ungated (Register gates) are clocked in
+every cycle. Note that the macro saving comes from the macro model's clock
+pin; a compiled SRAM stops its own clock with its chip enable, and gating it
+would save less.
 
 ========================================== =========== ===========
-Group, mW                                  Release 1.0 Plan
+Group, mW                                  Release 1.0 Release 1.1
 ========================================== =========== ===========
-macro: Liberty power, and 2 mW per macro   62.20       37.81
-                                           (38.20 +    (13.81 +
+macro: Liberty power, and 2 mW per macro   62.20       37.82
+                                           (38.20 +    (13.82 +
                                            24.00)      24.00)
-sequential                                 25.46       14.50
-clock tree and clock gates                 11.07       8.09
-combinational                              13.02       12.85
-total per copy (goal 90)                   111.75      73.25
-total for four copies (goal 360)           447.0       293.0
-internal, cells only                       68.21       32.78
-switching, cells only                      17.50       14.48
+sequential                                 25.46       14.47
+clock tree and clock gates                 11.07       7.71
+combinational                              13.02       12.91
+total per copy (goal 90)                   111.75      72.90
+total for four copies (goal 360)           447.0       291.6
+internal, cells only                       68.21       32.29
+switching, cells only                      17.50       14.61
 leakage, cells only                        2.04        2.00
 ========================================== =========== ===========
 
@@ -1007,29 +1010,33 @@ By unit, with each macro at its Liberty power alone and the top-level cells
 in rows of their own:
 
 ========================================== =========== ===========
-Unit, mW                                   Release 1.0 Plan
+Unit, mW                                   Release 1.0 Release 1.1
 ========================================== =========== ===========
-vertex buffer                              19.93       7.23
+vertex buffer                              19.93       6.87
 reference buffer                           13.47       6.42
-staging buffer                             6.84        2.08
-setup                                      4.45        4.15
-partition                                  3.95        4.04
+staging buffer                             6.84        2.09
+setup                                      4.45        4.19
+partition                                  3.95        4.00
 lane                                       3.18        3.19
 bin file                                   2.90        2.92
-fetch                                      6.41        2.90
-read engine                                3.05        1.80
-write engine                               3.08        1.11
-plane dispatcher                           0.79        0.80
+fetch                                      6.41        2.86
+read engine                                3.05        1.88
+write engine                               3.08        1.18
+plane dispatcher                           0.79        0.81
 node control                               1.77        0.08
 command interface                          1.39        0.21
-clock tree from ``core_clk``               8.31        4.07
-clock tree behind gates                    2.69        3.35
-repair buffers                             3.79        2.86
-hold buffers                               0.52        1.00
-others, each under 0.6                     1.23        1.03
-sum of the cells                           87.75       49.25
+clock tree from ``core_clk``               8.31        4.00
+clock tree behind gates                    2.69        3.10
+repair buffers                             3.79        3.40
+hold buffers                               0.52        0.61
+others, each under 0.6                     1.23        1.09
+sum of the cells                           87.75       48.90
 added for the macros                       24.00       24.00
 ========================================== =========== ===========
+
+An idle copy (clock running, no node in flight) draws about 10.5 mW in its
+cells, by the estimate of run 023 (``make idle-power``), or 34.5 mW with
+the limits' 24 mW for the macros, which the power check would add to it.
 
 Where a gate pays
 ~~~~~~~~~~~~~~~~~

@@ -49,7 +49,7 @@ Causes found in the first layouts (3b5fa78)
 Seen                             Cause                                            Change
 ================================ ================================================ ==================================================
 macro clock pin slew of 170 to   an ``ICGx2`` at the channel's mouth drives the   ``ICGx5`` for every macro gate, placed beside the
-230 ps at SS                     wire down the channel to the macro's pin          macro's clock pin, and kept from repair
+230 ps at SS                     wire down the channel to the macro's pin         macro's clock pin, and kept from repair
                                                                                   (``MACRO_CLOCK_GATE`` in the flow's settings)
 macro leads far from the aim     one tap chosen by estimate before the gate's     the flow times each gate on up to ten taps within
                                  own delay was known                              reach (``MACRO_TAP_TRIES``, ``MACRO_TAP_REACH``)

@@ -7,7 +7,8 @@ slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
-wrote it in run 016, and run 017 rewrote it unchanged.
+wrote it in run 016, run 017 rewrote it unchanged, and run 023 rewrote it
+for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,60 @@ wrote it in run 016, and run 017 rewrote it unchanged.
      -
      - DRC deck 0 on 141 windows
      - as run 017
+   * - 019
+     - power of run 017 by group, unit and cause; no design change
+     - 782d221 layout
+     -
+     -
+     -
+     -
+     -
+     - 111.75 mW judged
+   * - 020
+     - clock gates through synthesis and layout (development layouts)
+     - d42266d to 3b5fa78
+     - +7.9
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 657 register, 111 unit and 12 macro gates; 73.25 mW on the d29f02e
+       layout
+   * - 021
+     - assertions from an all-ones start; bench and synthesis only
+     - f47a935
+     -
+     -
+     -
+     -
+     -
+     - netlist byte-identical
+   * - 022
+     - ``make signoff`` of 84bd00d, stopped before the routing check; hold
+       repair tries
+     - 84bd00d, then 1e384b3 and 1baed78
+     - +7.9, kept try +21.8
+     - 0
+     - +8.3, kept try +6.1
+     - 0, one try 2 edges
+     - 0 (router)
+     - hold buffers 6,543, kept try 3,315
+   * - 023
+     - ``make signoff`` from a clean checkout of release 1.1: SIGNOFF PASS;
+       the project's checks
+     - c7dd4a2
+     - +21.8 (sign-off +26.7)
+     - 0
+     - +6.1 (sign-off +5.1)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 183,396 placed; 29,321 cells area; 72.90 mW judged
+   * - 024
+     - release sign-off (``make release``) on run 023's build
+     - c7dd4a2
+     - running
+     -
+     -
+     -
+     -
+     - as run 023
