@@ -1072,7 +1072,9 @@ to pay up to a duty of about 0.8. Smaller groups would save at most a few
 microwatts each, and every gate adds an enable check and a sink to the
 tree. In the workload on the layout of commit d29f02e, 534 of its 693
 register gates were open in at most 20% of the cycles, and 29 in 80% or
-more. A gate also removes the load
+more. In release 1.1 (run 023), with the AXI channel registers left
+ungated, 526 of the 657 register gates are open in at most 20% of the
+cycles and one in 80% or more. A gate also removes the load
 multiplexer of each bit, which this balance leaves out.
 
 For a macro the balance is far larger. Its clock pin takes 1.345 pJ on each
