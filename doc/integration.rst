@@ -9,7 +9,7 @@ the four copies at the chip level from the views, without the RTL. The
 ports and their behaviour are in the interface specification (Interface of
 sbvh_builder). Every figure below comes from run 023, ``make signoff`` on a
 clean checkout of release 1.1 (the README names the commit), after which
-the release sign-off (run 024) was run on the same build.
+the release sign-off (run 024) passed on the same build.
 
 Views
 -----

@@ -207,7 +207,26 @@ register, 657   86.0 ps      125.4 ps     421.8 ps     64.5 ps
 Run 024: the release sign-off
 -----------------------------
 
-``make release`` was started on run 023's build; its lines follow when it ends.
+``make release`` ran ``signoff run signoff/sbvh_builder.toml -j 8
+--release`` on run 023's build, with its own output folder, in 1 hour 38
+minutes with a peak of 18.5 GB::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  bench        15 of 15 items passed, 100 s
+  PASS  mutants      2 of 2 items passed, 1811 s
+  PASS  drc          3 of 3 items passed, 2087 s
+          note: the deck ran on 141 of the die's 704 windows; --seed draws others
+  PASS  power        3 of 3 items passed, 2160 s
+  PASS  slack        36 of 36 items passed, 2563 s
+  PASS  routing      6 of 6 items passed, 5835 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS sbvh_builder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report marks the run as a release, with nothing left out, and every
+figure equals run 023's apart from the bench's own simulation time
+(``rtl_simulation_s`` 8.455 against 4.264). The record check passed against
+the ``runs/signoff.csv`` that run 023 wrote.
 
 What neither run shows
 ----------------------

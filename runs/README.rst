@@ -221,11 +221,11 @@ for release 1.1.
      - 0 (router); DRC deck 0 on 141 windows
      - 183,396 placed; 29,321 cells area; 72.90 mW judged
    * - 024
-     - release sign-off (``make release``) on run 023's build
+     - release sign-off (``make release``) on run 023's build: SIGNOFF PASS
      - c7dd4a2
-     - running
+     - sign-off +26.7
      -
+     - sign-off +5.1
      -
-     -
-     -
+     - DRC deck 0 on 141 windows
      - as run 023
