@@ -24,15 +24,11 @@ The cause
 ---------
 
 The repair logs of that layout show hold repair going on after every
-endpoint had met its margin. On the global routes, with a margin of 5 ps::
-
-  Found 282 endpoints with hold violations.
-          9 |     206 |    1630 |            0 |    +0.3% |   7.737 |   0.000 | u_bin_file.g_axis\[1\]...
-         20 |     662 |    3133 |            0 |    +0.6% |   7.737 |   0.000 | u_bin_file.g_axis\[1\]...
-  Inserted 3133 hold buffers.
-
-The worst hold slack reached +7.7 ps in pass 9, and passes 10 to 20 added
-1,503 more buffers without changing it. This is the repair of endpoints
+endpoint had met its margin. On the global routes, with a margin of 5 ps,
+the repair started from 282 endpoints below the margin. The worst hold
+slack reached +7.7 ps in pass 9, with 1,630 buffers, and passes 10 to 20
+added 1,503 more buffers without changing it, 3,133 in all (the log's
+figures, described in ``tools/README.rst``). This is the repair of endpoints
 that already pass, which run 015 had counted at about 2,000 endpoints. The
 layout tool has an option that keeps its hold repair to the endpoints that
 miss the margin (``tools/README.rst``). The flow now passes it to the

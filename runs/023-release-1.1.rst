@@ -13,14 +13,13 @@ Run 023: make signoff
 ``make signoff`` rebuilt synthesis, the layout through the ECO and final
 stages, and every view, ran ``signoff run signoff/sbvh_builder.toml -j 8
 --record`` and then the project's checks, in 1 hour 45 minutes with a peak
-of 19.6 GB. The flow check passed and the final netlist was proved equal to
-the RTL::
+of 19.6 GB. Synthesis put 657 clock gates over 9,256 register bits (its
+log line is quoted in ``tools/README.rst``). The flow check passed and the
+final netlist was proved equal to the RTL (the equivalence tool's exit 0)::
 
-  Note: [SEQ-011] module sbvh_builder: 657 clock gates for 9256 bits, of which 0 keep a multiplexer; no gate for 560 bits in small sets and 0 with a late or untimed enable
   ok       slack          WNS in ps: setup_slow 21.8, hold_slow 10.6, setup_fast 134.4, hold_fast 6.1, shift_hold_slow 10.6, shift_hold_fast 5.6
   ok       router_drc     0 violations in 5_4_eco_drc.rpt
   flow check: passed
-  [info] [eqcheck] Verdict: EQUIVALENT (exit 0)
 
 The sign-off run::
 
