@@ -328,3 +328,136 @@ The review also worked these cases and found no fault:
   uncertainty, less the gate's setup and lead.
 - The power arithmetic of the group and unit tables and of the macros'
   clock share adds up.
+
+Review of release 1.1: the ports in reset
+-----------------------------------------
+
+Release 1.1's RTL was read against the interface specification for faults
+at limits, on errors and at resets, as seen at the ports. Rows E1 to E3 are
+its findings. They are fixed by ECO 1 on release 1.1's database, with the
+bench change and the RTL change as patches (``eco/``). The corrected
+Reset section of the interface specification was then reviewed alone,
+against the requirements, by working cases through it edge by edge. Rows
+F1 to F9 are that review's findings. E0 is the first rising edge that
+samples a reset pin low, and the units' registers clear at E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A node is in flight with the queue empty and ``cmd_ready`` 1 when
+       ``rst_n`` falls and the scheduler presents the next descriptor.
+       ``cmd_ready`` is cleared only by the unit's own reset flop, so beats
+       transfer at E0 to E3, the last while ``cmd_if`` is in reset.
+     - medium
+     - ``cmd_if`` clears ``cmd_ready`` with the synchronized reset, one
+       edge before its unit reset, so the last beat can transfer at E2.
+       Beats taken at E0 to E2 are discarded, as the interface now says.
+     - patched bench, run ``reset``, which fails on release 1.1 (run 025)
+   * - E2
+     - ``rst_n`` falls during a node's closing result beats with
+       ``res_ready`` 1. Up to four beats transfer at E0 to E3, the last
+       while ``res_if`` is in reset. New AR and AW bursts can start at E0
+       to E2, against "no new transaction starts".
+     - low to medium
+     - ``res_if`` clears ``res_valid`` with the synchronized reset, so no
+       result beat transfers from E3. The interface gives by edge that AR
+       and AW bursts first presented after E0 to E2 are ordinary bursts,
+       completed by the drain, and that none starts from E3.
+     - patched bench, run ``reset``
+   * - E3
+     - At power-up and after a scan shift the AR, AW and W valids are
+       undefined until edge 4 of ``por_n``, against the AXI4 rule that a
+       master drives them low in reset, and the interface did not say so.
+     - medium
+     - Stated as an exception with its reason (synchronous resets only),
+       and the L2 port and the scheduler must ignore the block while
+       ``por_n`` is low. The RTL is unchanged here.
+     - patched reset check, from power-up and after a scan shift
+   * - F1
+     - At power-up ``cmd_ready`` and ``res_valid`` are undefined until E2,
+       so a scheduler out of reset can take random result beats. Only the
+       L2 port was told to hold off, and the AXI valids were said to hold
+       their value although they can change.
+     - medium
+     - Every output is undefined and may change until it is cleared. The
+       scheduler holds ``cmd_valid`` and ``res_ready`` low while ``por_n``
+       is low. "Correct beats" applies to ``rst_n`` alone.
+     - patched reset check
+   * - F2
+     - A node of 300 references with ``left_addr`` equal to ``ref_addr``
+       is abandoned by ``rst_n`` after its writes completed. Sent again, it
+       reads its left children as input.
+     - medium
+     - The child lists of an abandoned node are undefined, and so is its
+       reference list where they overlap. The scheduler restores the list
+       before it sends the node again.
+     - not tested, stated in the interface specification
+   * - F3
+     - After ``rst_n`` the active configuration could be read as kept or as
+       returned to its values at reset, and the decision differs.
+     - medium
+     - ``rst_n`` returns the configuration and the remaining duplicate
+       budget to their values at reset.
+     - not tested apart, stated in the interface specification
+   * - F4
+     - A W beat loaded at E2 and taken at E5 was said both to keep its
+       strobes and to carry ``wstrb`` 0.
+     - low
+     - A W beat first presented after E3 or later carries ``wstrb`` 0, and
+       one presented earlier keeps its data and strobes.
+     - bench AXI checker, run ``reset``
+   * - F5
+     - An integrator who resets the crossbar port with ``rst_n`` drops
+       accepted reads, and ``cmd_ready`` never rises.
+     - medium
+     - The crossbar port must stay out of ``rst_n`` and complete every
+       presented burst.
+     - stated in the interface specification and the integration notes
+   * - F6
+     - A scan shift with ``por_n`` high and the crossbar live sends random
+       bursts, and shift edges could be counted among the four of
+       ``por_n``.
+     - low
+     - The L2 port and the scheduler ignore the block from the rise of
+       ``scan_en``, and only edges with ``scan_en`` low count.
+     - patched reset check after a scan shift
+   * - F7
+     - A reset pin that falls in the synchronizer's setup window and rises
+       one period later may not be sampled. E0 was not counted for each
+       pin.
+     - low
+     - Each pin counts its own E0, and a reset pin is held low for at
+       least two clock periods.
+     - stated in the interface specification
+   * - F8
+     - With ``rst_n`` low for one edge an AR can still be presented after
+       E2, so "nothing outstanding at edge 1" did not decide when
+       ``cmd_ready`` rises, and "completed" named no edge.
+     - low
+     - ``cmd_ready`` is first high after the later of release edge 4 and
+       edge X + 3, where X takes the last R or B beat that the block is
+       owed, so a command beat can be taken at edge 5 or X + 4.
+     - bench, every reset (``cmd_ready`` checked to the edge)
+   * - F9
+     - "Every node that starts returns exactly six beats" contradicted the
+       abandoned nodes of a reset.
+     - low
+     - "unless a reset abandons it"
+     - the interface specification
+
+The review of the corrected Reset section also worked these cases and found
+no fault: a command beat at E0 on a descriptor's first beat (its later
+beats are dropped as out of order after the reset, so the scheduler starts
+the descriptor again with its first beat); configuration beats and last
+beats at E0 to E2; a result beat with ``res_ready`` 0 (withdrawn after E2);
+``rst_n`` low at exactly one edge and low at none; both resets together;
+``por_n`` alone; AR or AW bursts first presented at E0 to E2, which are
+counted in the drain; a reset taken again during the drain; and the first
+command and the first AXI transaction after each reset.

@@ -107,24 +107,44 @@ Resets
 ------
 
 Both resets are asynchronous at the pins, active low, and synchronized
-inside the block by two flops each.
+inside the block by two flops each. The interface specification (Reset)
+gives each port's behaviour by edge, counted from E0, the first rising edge
+that samples the pin low.
 
-* ``por_n`` is the power-on reset. Hold it low for at least four clock
-  cycles after power-up, while the L2 port is idle. It clears everything,
-  the AXI port registers and outstanding counts included.
 * ``rst_n`` is the builder reset. It can be asserted at any time, also with
   AXI transactions outstanding, because the crossbar is not reset with the
-  builder. The block then finishes the write bursts whose address it has
-  presented, with ``wstrb`` 0, accepts and discards every R and B beat it is
-  owed, and keeps ``cmd_ready`` low until the port is idle.
-* After scan shift, every register holds test data, the AXI port registers
-  and outstanding counts too. Assert ``por_n`` before functional use, with
-  the L2 port idle, because ``rst_n`` alone does not clear them.
+  builder. ``cmd_ready`` and ``res_valid`` are low after E2, so the last
+  command or result beat can transfer at E2, and the units are cleared at
+  E3. The block then finishes the write bursts whose address it has
+  presented, with ``wstrb`` 0 on the beats that it first presents from E3
+  on, accepts and discards every R and B beat it is owed, and keeps
+  ``cmd_ready`` low until the port is idle. Do not reset the crossbar port
+  that serves the block with ``rst_n``, because the drain waits for every
+  response that the block is owed.
+* Command beats taken at E0 to E2 are discarded, and so are a queued or
+  partial descriptor and a pending configuration. The configuration returns
+  to its values at reset, so send it again after every reset. Result beats
+  taken at E0 to E2 are correct beats of their node, and every node whose
+  result is not complete by E2 is abandoned, with its child lists
+  undefined.
+* ``por_n`` is the power-on reset. Hold it low for at least four rising
+  edges after power-up, and again after every scan shift, counting only
+  edges with ``scan_en`` low. It clears everything, the AXI port registers
+  and outstanding counts included. Until it has acted the outputs are
+  undefined: ``cmd_ready``, ``res_valid`` and ``res_data`` until E2 and the
+  AXI outputs until E3. This is an exception to the AXI4 reset rule, because
+  the block's resets are synchronous. Hold the crossbar port that serves the
+  block in reset, and ``cmd_valid`` and ``res_ready`` low at the scheduler,
+  from the rise of ``scan_en`` and for as long as ``por_n`` is low.
+* Hold each reset pin low for at least two clock periods, so that the
+  synchronizer samples it low whatever the phase of its fall.
 
 ``cmd_ready`` is first high after rising edge 4 when both resets are
-sampled high at rising edge 1 and nothing is outstanding. Each reset wire
-has a bound of 900 ps from the pin to its first synchronizer stage, and no
-hold check.
+sampled high at rising edge 1 and the block is owed no R or B beat, and
+otherwise after edge X + 3, where X is the edge that takes the last R or B
+beat that it is owed, if that is later. Each reset wire has a
+bound of 900 ps from the pin to its first synchronizer stage, and no hold
+check.
 
 Port timing
 -----------

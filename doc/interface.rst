@@ -132,9 +132,10 @@ Result port
 
 A transfer takes place on a rising edge at which ``res_valid`` and
 ``res_ready`` are both high. Every node that starts returns exactly six
-beats, in this order: one decision beat, then the children beat and four
-bounds beats. The decision beat is sent as soon as the decision is made,
-and the other five after the last write response of the node.
+beats, unless a reset abandons it, in this order: one decision beat, then
+the children beat and four bounds beats. The decision beat is sent as soon
+as the decision is made, and the other five after the last write response
+of the node.
 
 Decision beat (type 8)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -239,37 +240,112 @@ result is undefined.
 Reset
 -----
 
-``por_n`` is the power-on reset. While it is low every register of the
-builder, the AXI port registers and the outstanding counts included, is
-reset. ``por_n`` must be low for at least four cycles after power-up, with
-the L2 port idle, and again after every scan shift, because shifting leaves
-arbitrary values in the outstanding counts that only ``por_n`` clears.
+``por_n`` is the power-on reset and ``rst_n`` the builder reset. Both are
+asynchronous at the pins and pass a two-flop synchronizer and one reset
+flop per unit, so the ports answer a reset some edges after the pin falls.
+Below, E0 is the first rising edge of ``core_clk`` with ``scan_en`` low that
+samples the reset pin low, and E1, E2 and E3 are the edges after it. Each
+pin counts its own E0. When both fall, the ports answer the earlier one as
+a builder reset. A pin that falls within the synchronizer's setup window
+may be sampled at that edge or at the next one, so hold a reset pin low for
+at least two clock periods.
+
+Builder reset
+~~~~~~~~~~~~~
 
 ``rst_n`` resets the builder's logic but not its AXI port registers or its
 outstanding counts, because the L2 crossbar is not reset with the builder.
-While ``rst_n`` is low, and afterwards until the AXI ports are idle:
+Keep the crossbar port that serves the builder out of ``rst_n``: it must
+complete every burst that the builder has presented, or the drain below
+never ends. The ports answer ``rst_n`` by edge as follows.
 
-* a valid that is already high on AR, AW or W stays high with its payload
-  until it is accepted,
-* every write burst whose AW has been presented is completed with the
-  remaining W beats, which carry ``wstrb`` 0,
+============ ===============================================================
+Edge         What the ports do
+============ ===============================================================
+E0, E1       Every port works as normal, because the builder has not yet
+             seen the reset.
+E2           The last edge at which a command or a result beat can
+             transfer. ``cmd_ready`` and ``res_valid`` are low after E2.
+E3           The units are cleared. From E3 on no command or result beat
+             transfers, and no AR or AW burst is presented for the first
+             time, until ``cmd_ready`` has risen again. A W beat first
+             presented after E3 or later carries ``wstrb`` 0.
+============ ===============================================================
+
+A beat that the builder has presented on AR, AW or W stays presented, with
+its payload and strobes, until it is taken, and the AXI side of the reset
+then takes its course:
+
+* an AR or AW burst first presented after E0, E1 or E2 is an ordinary burst
+  and stays presented until it is accepted,
+* every write burst whose AW has been presented is completed with its
+  remaining W beats,
 * every R and B beat that is outstanding is accepted and discarded,
-* ``cmd_ready`` and ``res_valid`` are low, and no new transaction starts.
+* ``cmd_ready`` rises once the AXI ports are idle, as given under Release.
 
-The result port is not drained. A result beat that is presented and not yet
-taken when ``rst_n`` falls is withdrawn, so the scheduler must drop a beat
-that it has not taken when it asserts ``rst_n``.
+The result port is not drained. A result beat that is still presented
+after E2 is withdrawn, so drop a beat that you have not taken by E2. Beats
+taken at E0, E1 or E2 are correct beats of their node, and a node whose six
+beats have all been taken by E2 is complete. Every other node is abandoned,
+so discard the partial result of each node that was in flight or queued.
+The child lists of an abandoned node are undefined, and so is its
+reference list where a child list overlaps it. Restore the reference list
+before you send such a node again.
 
-Both resets pass through a two-flop synchronizer and one pipeline flop per
-unit. When ``rst_n`` and ``por_n`` are sampled high at rising edge 1 and
-nothing is outstanding, ``cmd_ready`` is first high after rising edge 4, so
-the first command beat can be taken at rising edge 5. With transactions
-outstanding, ``cmd_ready`` rises 4 cycles after the last of them has
-completed. The builder only waits for responses that it is owed, at most
-64 read bursts of up to 16 beats and 8 write bursts with their remaining W
-beats, so with an L2 read latency of ``L`` cycles and every ready high the
-longest drain is ``L`` plus 1,024 R beats and 128 W beats, about ``L`` +
-1,160 cycles, and ``cmd_ready`` follows 4 cycles later.
+A command beat taken at E0, E1 or E2 is discarded by the reset, together
+with the queued descriptor, a partial descriptor and a pending
+configuration. None of them starts a node, and none produces a result
+beat. The reset also returns the configuration and the remaining duplicate
+budget to their values at reset (Configuration beat), so send the
+configuration again after every reset.
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+While ``por_n`` is low every register of the builder, the AXI port
+registers and the outstanding counts included, is reset. ``por_n`` also
+holds the builder reset, so ``cmd_ready`` and ``res_valid`` are low after
+E2 as above. The AXI port registers are cleared at E3, so ``m_axi_arvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready``
+are low after E3.
+
+Hold ``por_n`` low for at least four rising edges (E0 to E3) after
+power-up, and again after every scan shift, because shifting leaves
+arbitrary values in the outstanding counts that only ``por_n`` clears.
+Shift edges do not count, because the synchronizer's own flops shift with
+the chains.
+
+At power-up and after a scan shift every output is undefined, and may
+change at any edge, until it is cleared: ``cmd_ready``, ``res_valid`` and
+``res_data`` until E2, and the AXI outputs until E3. This departs from the
+AXI4 rule that a master drives ARVALID, AWVALID and WVALID low while it is
+in reset. It follows from the builder's synchronous resets (the scan flops
+have no asynchronous reset), through which ``por_n`` reaches the port
+registers only after the synchronizer and their reset flop. Both neighbours
+must therefore ignore the builder while ``por_n`` is low, and from the rise
+of ``scan_en`` until then:
+
+* hold the crossbar port that serves the builder in reset, so that its
+  ``arready``, ``awready``, ``wready``, ``rvalid`` and ``bvalid`` are low,
+* hold ``cmd_valid`` and ``res_ready`` low at the scheduler.
+
+When ``por_n`` is released with them, the builder's valids have been low
+since E3.
+
+Release
+~~~~~~~
+
+When ``rst_n`` and ``por_n`` are sampled high at rising edge 1 and the
+builder is owed no R or B beat, ``cmd_ready`` is first high after rising
+edge 4, so the first command beat can be taken at rising edge 5. When it
+is owed beats, for the bursts presented up to E2 and the write bursts that
+they complete, ``cmd_ready`` is first high after edge X + 3, where X is the
+edge that takes the last R or B beat that it is owed, if that is later, so
+the first command beat can then be taken at edge X + 4. The builder only waits for responses that it is owed, at most 64 read bursts of
+up to 16 beats and 8 write bursts with their remaining W beats, so with an
+L2 read latency of ``L`` cycles and every ready high the longest drain is
+``L`` plus 1,024 R beats and 128 W beats, about ``L`` + 1,160 cycles, and
+``cmd_ready`` follows 4 cycles later.
 
 Decision latency
 ----------------
