@@ -229,3 +229,13 @@ for release 1.1.
      -
      - DRC deck 0 on 141 windows
      - as run 023
+   * - 025
+     - release 1.1 rebuilt (final DEF equal to run 023's); the patched
+       bench and reset check on its RTL and netlists: FAIL as intended
+     - 163dadc and the bench patch
+     - +21.8
+     - 0
+     - +6.1
+     - 0
+     - 0 (router)
+     - 183,396 placed, as run 023
