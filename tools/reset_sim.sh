@@ -6,14 +6,19 @@ set -eu
 repo=$(cd "$(dirname "$0")/.." && pwd)
 out=$repo/build/checks/reset
 replace=""
+design=design.json
+bench=tb
 while [ $# -gt 0 ]; do
   case $1 in
     -o) out=$2; shift 2 ;;
     -r) replace="$replace $(readlink -f "$2")"; shift 2 ;;
+    -d) design=$2; shift 2 ;;
+    -b) bench=$2; shift 2 ;;
     --) shift; break ;;
     *)
-      echo "usage: tools/reset_sim.sh [-o DIR] [-r FILE]... [-- PLUSARGS]" >&2
+      echo "usage: tools/reset_sim.sh [-o DIR] [-d DESIGN_JSON] [-b BENCH_DIR] [-r FILE]... [-- PLUSARGS]" >&2
       echo "  -r FILE replaces the design file of the same name, for a scratch copy" >&2
+      echo "  -d and -b name a patched copy's design description and bench folder" >&2
       exit 2
       ;;
   esac
@@ -28,8 +33,8 @@ fail() {
 
 # design files, with any replacements
 list=$out/files.f
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$list.design" \
-  || fail "cannot read the file list of design.json"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$list.design" \
+  || fail "cannot read the file list of $design"
 : > "$list"
 while read -r file; do
   chosen=$file
@@ -42,8 +47,9 @@ while read -r file; do
   [ -f "$chosen" ] || fail "missing $chosen"
   echo "$chosen" >> "$list"
 done < "$list.design"
-ls tb/macros/*.sv tb/cells/*.sv >> "$list"
-echo tb/reset_check_tb.sv >> "$list"
+ls "$bench"/macros/*.sv "$bench"/cells/*.sv >> "$list"
+[ -f "$bench/reset_check_tb.sv" ] || fail "missing $bench/reset_check_tb.sv"
+echo "$bench/reset_check_tb.sv" >> "$list"
 
 command -v poppy > /dev/null || fail "poppy not found"
 
