@@ -933,7 +933,12 @@ Resets
 resets are replicated by one flop per unit and applied synchronously. The
 AXI port registers and outstanding counts are reset by the power-on reset
 alone, so that a builder reset drains the port (interface specification,
-Reset). A reset reaches every register that has a reset value, gated or
+Reset). The command and result interfaces also take the synchronized reset
+itself (``port_rst``), one edge ahead of their unit reset flop, and clear
+``cmd_ready`` and ``res_valid`` with it. The ports therefore close at E2,
+the edge before the units are cleared at E3, and no beat transfers at an
+edge that clears the logic behind its port. Release 1.2 adds this as ECO 1
+on release 1.1's layout. A reset reaches every register that has a reset value, gated or
 not, because the unit and register gates open for it. The macros have no
 reset.
 
@@ -1090,7 +1095,9 @@ The units talk through the records of ``rtl/sbvh_pkg.sv``. A pair
 ``x_valid``/``x_ready`` is a valid/ready handshake, and a signal without
 ready is a one-cycle valid that the receiver always takes. Every unit has
 ``clk`` and an active-high synchronous reset ``rst`` from its own reset flop.
-The AXI engines also get ``por``, the power-on reset.
+The AXI engines also get ``por``, the power-on reset, and the command and
+result interfaces ``port_rst``, the synchronized reset a cycle ahead of
+``rst``.
 
 ============================ ======================== =================================================================
 From, to                     Signals                  Meaning

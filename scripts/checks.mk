@@ -32,9 +32,13 @@ checks:
 	done; \
 	exit $$status
 
+# the RTL and bench of the reset check, a patched copy's where these name one
+CHECK_RTL ?= rtl
+RESET_SIM_ARGS ?=
+
 # four-state simulation through power-on and builder resets
 reset-check:
-	@cd $(CHECKS_REPO) && tools/reset_sim.sh -o $(CHECKS_BUILD)/reset
+	@cd $(CHECKS_REPO) && tools/reset_sim.sh -o $(CHECKS_BUILD)/reset $(RESET_SIM_ARGS)
 
 # shift through every chain of the final netlist
 scan-check:
@@ -107,7 +111,7 @@ BAD_INPUTS := $(BAD_DIR)/inputs
 checks-bad:
 	@rm -rf $(BAD_DIR)
 	@mkdir -p $(BAD_DIR)
-	@cd $(CHECKS_REPO) && python3 scripts/bad_inputs.py --rtl rtl --netlist $(CHECK_NETLIST) \
+	@cd $(CHECKS_REPO) && python3 scripts/bad_inputs.py --rtl $(CHECK_RTL) --netlist $(CHECK_NETLIST) \
 	  --sdc $(LAYOUT_SDC) --views $(VIEWS_DIR) --out $(BAD_INPUTS)
 	@status=0; \
 	expect_fail() { \
@@ -121,7 +125,7 @@ checks-bad:
 	  fi; \
 	}; \
 	cd $(CHECKS_REPO); \
-	expect_fail reset "RESET CHECK FAIL" tools/reset_sim.sh -o $(BAD_DIR)/reset -r $(BAD_INPUTS)/res_if.sv; \
+	expect_fail reset "RESET CHECK FAIL" tools/reset_sim.sh -o $(BAD_DIR)/reset $(RESET_SIM_ARGS) -r $(BAD_INPUTS)/res_if.sv; \
 	expect_fail scan "SCAN CHECK FAIL" env SCAN_LEFS="$(CHECK_LEFS)" tools/scan_sim.sh -o $(BAD_DIR)/scan $(BAD_INPUTS)/scan_se_low.v; \
 	expect_fail slvt "SLVT CHECK FAIL" env SLVT_NETLIST=$(BAD_INPUTS)/all_slvt.v SLVT_LEFS="$(CHECK_LEFS)" \
 	  $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/slvt_share.tcl; \

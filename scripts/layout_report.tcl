@@ -317,6 +317,19 @@ puts [format "layout report: widest port register offset %.1f ps (%.1f%% of the 
   $widest [expr {100.0 * $widest / $period}]]
 puts [format "layout report: earliest %s (%s), latest %s (%s)" $early_pin $early_side $late_pin $late_side]
 
+# Report the slack into the handshake registers of the command and result
+# ports, whose next state ECO 1 changed, so that layouts before and after it
+# compare on the touched paths.
+foreach register {u_cmd_if.cmd_ready u_res_if.res_valid} {
+  set pins [get_pins -quiet "${register}\$_*/D"]
+  if {[llength $pins] != 1} {
+    fail "found [llength $pins] D pins of $register"
+  }
+  set setup [get_property $pins slack_max]
+  set hold [get_property $pins slack_min]
+  puts [format "layout report: %s/D setup slack %.1f ps, hold slack %.1f ps" $register $setup $hold]
+}
+
 # skew between registers joined by a path, as the timer reports it
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
