@@ -1,9 +1,11 @@
 # Equivalence of the final netlist with the RTL, by eqcheck
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
-# so it runs in the real build folder with its inputs one folder below.
+# so it runs in the real build folder with its inputs one folder below. The
+# build folder is made first, because on a clean checkout it does not exist
+# yet when make reads this file, and the real path would come out empty.
 EQ_NETLIST_DB ?= $(RESULTS)/6_final.odb
-EQ_DIR = $(shell readlink -f $(FLOW_BUILD))/eqcheck
+EQ_DIR = $(shell mkdir -p $(FLOW_BUILD) && readlink -f $(FLOW_BUILD))/eqcheck
 EQ_INPUTS = $(EQ_DIR)/inputs
 EQ_BUDGET_S ?= 3600
 EQ_CELL_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
