@@ -7,17 +7,24 @@ crossbar. It is hardened once and placed four times, once in each build
 engine. This page gives you what you need to place, connect, power and time
 the four copies at the chip level from the views, without the RTL. The
 ports and their behaviour are in the interface specification (Interface of
-sbvh_builder). Every figure below comes from run 023, ``make signoff`` on a
-clean checkout of release 1.1 (the README names the commit), after which
-the release sign-off (run 024) passed on the same build.
+sbvh_builder). The reset sequence below is release 1.2's. The other figures
+come from run 023, ``make signoff`` on a clean checkout of release 1.1 (the
+README names the commit), after which the release sign-off (run 024) passed
+on the same build. Release 1.2 is release 1.1 with ECO 1, which adds four
+cells, and its sign-off run (run 026) gave the same figures for slack,
+power, IR drop, clock arrival and skew and the views check's port slacks,
+but for the reference register's arrival at FF, 184.5 to 214.8 ps in run
+026.
 
 Views
 -----
 
-``make views`` writes the views under ``build/views`` from the signed-off
-layout. Nothing under ``build/`` is committed, so you rebuild them from the
-release commit with ``make ci-flow views``, or with ``make signoff``,
-which also signs them off.
+From release 1.2 the views are those of the ECO's layout: ``make signoff``
+rebuilds release 1.1's layout, applies ECO 1 to it and writes the views
+under ``build/eco1/views`` (``make eco1-views`` alone, after ``make
+ci-flow eco1-final``). Nothing under ``build/`` is committed, so you rebuild
+them from the release commit. ``make views`` still writes release 1.1's
+views under ``build/views`` from the layout without the ECO.
 
 =============================== ============================================
 File                            Content

@@ -7,8 +7,9 @@ slow corner in mode ``func``, hold at the fast corner. Figures from a run
 that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
-wrote it in run 016, run 017 rewrote it unchanged, and run 023 rewrote it
-for release 1.1.
+wrote it in run 016, run 017 rewrote it unchanged, run 023 rewrote it for
+release 1.1, and run 026 added the rows of ECO 1's configuration
+(``sbvh_builder_eco1``) for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,13 @@ for release 1.1.
      - 0
      - 0 (router)
      - 183,396 placed, as run 023
+   * - 026
+     - ``make signoff`` from a clean checkout of release 1.2 (ECO 1 on
+       release 1.1's database): SIGNOFF PASS; the project's checks
+     - 0b728ba
+     - +21.8 (sign-off +26.7)
+     - 0
+     - +6.1 (sign-off +5.1)
+     - 0 (release 1.1's global route)
+     - 0 (router); DRC deck 0 on 141 windows
+     - 183,400 placed (4 added, 0 moved); 29,321 cells area; 72.90 mW
