@@ -250,3 +250,12 @@ release 1.1, and run 026 added the rows of ECO 1's configuration
      - 0 (release 1.1's global route)
      - 0 (router); DRC deck 0 on 141 windows
      - 183,400 placed (4 added, 0 moved); 29,321 cells area; 72.90 mW
+   * - 027
+     - release sign-off (``make release``) on run 026's build: SIGNOFF PASS
+     - 0b728ba
+     - sign-off +26.7
+     -
+     - sign-off +5.1
+     -
+     - DRC deck 0 on 141 windows
+     - as run 026
