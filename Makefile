@@ -6,7 +6,6 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbv
 
 include flow/flow.mk
 include scripts/checks.mk
-include eco/eco1.mk
 
 .PHONY: all ci model-test cases cases-check bench function early placed-def signoff release
 
@@ -44,18 +43,16 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model-test cases-check function reset-check ci-flow early eco1-ci
+ci: model-test cases-check function reset-check ci-flow early
 
-# Rebuild release 1.1's layout from a clean checkout and check it against run
-# 023, apply ECO 1 to it, build the views of the ECO's layout, run the ECO's
-# whole sign-off configuration, then the project's own checks on the ECO's
-# layout. Not part of CI.
-signoff: ci-flow eco1-release-check eco1-final eco1-views
+# Rebuild every stage from a clean checkout to GDS and the views, run the
+# whole sign-off configuration, then the project's own checks. Not part of CI.
+signoff: ci-flow views
 	@status=0; \
-	signoff run $(ECO1_CONFIG) -j 8 --record --out $(REPO)/build/signoff/sbvh_builder_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(REPO)/build/signoff/sbvh_builder || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 # The release bars, on the build that make signoff left. Run it after make signoff.
 release:
-	signoff run $(ECO1_CONFIG) -j 8 --release --out $(REPO)/build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(REPO)/build/signoff/release

@@ -5,6 +5,7 @@ module cmd_if
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -186,8 +187,10 @@ module cmd_if
 
   // A beat taken in the cycle that the queue fills can only start a new
   // descriptor, so dropping ready one cycle after the last beat is enough.
+  // port_rst is the synchronized reset, a cycle ahead of rst, so that no beat
+  // is taken at the edge at which rst clears the unit.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       cmd_ready <= 1'b0;
     end else begin
       cmd_ready <= (drained | axi_idle) & ~desc_valid_next;

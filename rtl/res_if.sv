@@ -5,6 +5,7 @@ module res_if
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   output logic         res_valid,
@@ -118,8 +119,10 @@ module res_if
 
   assign valid_next = output_load ? (res_push | ~queue_empty) : res_valid;
 
+  // Withdraw the beat on the synchronized reset, a cycle ahead of rst, so
+  // that no beat is given at the edge at which rst clears the unit.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || port_rst) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= valid_next;

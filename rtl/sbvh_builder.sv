@@ -152,6 +152,7 @@ module sbvh_builder
   cmd_if u_cmd_if (
     .clk         (core_clk),
     .rst         (rst_cmd_if),
+    .port_rst    (builder_reset),
     .cmd_valid   (cmd_valid),
     .cmd_ready   (cmd_ready),
     .cmd_data    (cmd_data),
@@ -236,6 +237,7 @@ module sbvh_builder
   res_if u_res_if (
     .clk       (core_clk),
     .rst       (rst_res_if),
+    .port_rst  (builder_reset),
     .scan_en   (scan_en),
     .res_valid (res_valid),
     .res_ready (res_ready),

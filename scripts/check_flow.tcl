@@ -158,7 +158,7 @@ if {![llength $slacks]} {
 
 # router violations: the report of the last ECO that routed again, else the router's
 set drc_files {}
-foreach name {6_1_eco1_drc.rpt 5_4_eco_drc.rpt 5_route_drc.rpt} {
+foreach name {5_4_eco_drc.rpt 5_route_drc.rpt} {
   if {[file exists [file join $reports $name]]} {
     lappend drc_files [file join $reports $name]
   }

@@ -5,7 +5,8 @@ module axi_protocol_checker (
   input  logic         active,
   input  logic         flush,
   input  logic         draining,
-  input  logic         quiet,
+  input  logic         in_reset,
+  input  longint       reset_edge,
 
   output logic         w_taken,
   output logic [15:0]  w_taken_word,
@@ -132,6 +133,13 @@ module axi_protocol_checker (
     logic ar_new;
     logic aw_new;
     logic w_new;
+    logic quiet;
+    longint reset_step;
+
+    // From E3 of a reset until cmd_ready rises no burst starts and new W beats carry no strobe,
+    // so a burst or beat is first seen breaking these rules at E4.
+    reset_step = cycle - reset_edge;
+    quiet = in_reset && reset_step >= 4;
 
     w_taken <= 1'b0;
     if (flush || !active) begin
@@ -176,12 +184,12 @@ module axi_protocol_checker (
       // new transactions
       if (ar_new) begin
         check_address("AR", ar_now);
-        if (quiet) report_error($sformatf("AR at %h started while cmd_ready is low after a reset", ar_now.addr));
+        if (quiet) report_error($sformatf("AR at %h first presented after E%0d of a reset, before cmd_ready rose", ar_now.addr, reset_step - 1));
         ar_pending = 1'b1;
       end
       if (aw_new) begin
         check_address("AW", aw_now);
-        if (quiet) report_error($sformatf("AW at %h started while cmd_ready is low after a reset", aw_now.addr));
+        if (quiet) report_error($sformatf("AW at %h first presented after E%0d of a reset, before cmd_ready rose", aw_now.addr, reset_step - 1));
         aw_presented.push_back('{word: word_of(aw_now.addr), len: aw_now.len});
         w_beats_owed = w_beats_owed + int'(aw_now.len) + 1;
         aw_pending = 1'b1;
@@ -190,7 +198,7 @@ module axi_protocol_checker (
       // write strobes
       if (w_new) begin
         if (quiet && m_axi_wstrb != '0)
-          report_error($sformatf("W beat with wstrb %h during the drain after a reset, must be 0", m_axi_wstrb));
+          report_error($sformatf("W beat with wstrb %h first presented after E%0d of a reset, must be 0", m_axi_wstrb, reset_step - 1));
         else if (draining && !quiet && m_axi_wstrb != '0 && m_axi_wstrb != '1)
           report_error($sformatf("W beat with partial wstrb %h", m_axi_wstrb));
         else if (!draining && m_axi_wstrb != '1)

@@ -9,15 +9,19 @@ module reset_check_tb;
   localparam int IDLE_CYCLES   = 300;
   localparam int NODE_TIMEOUT  = 20000;
   localparam int MAX_ERRORS    = 10;
+  localparam int SHIFT_CYCLES  = 40;
 
-  // Outputs are first checked this many rising edges after the first reset edge: two synchronizer
-  // stages, the unit reset flop, the unit registers and the port registers behind them.
-  localparam int RESET_ACT_EDGES = 6;
+  // Edges of a reset counted from E0, the first rising edge that samples a reset pin low.
+  // cmd_ready and res_valid are low from E3 on, and the AXI valids and readies from E4 on
+  // while por_n is low.
+  localparam int PORT_EDGE = 3;
+  localparam int AXI_EDGE  = 4;
 
-  // clock, 0.9 ns
-  logic core_clk = 1'b0;
+  // clock, 0.9 ns, or 10 ns in scan shift
+  logic    core_clk = 1'b0;
+  realtime half_period = 0.45;
 
-  always #0.45 core_clk = ~core_clk;
+  always #(half_period) core_clk = ~core_clk;
 
   longint cycle = 0;
 
@@ -137,6 +141,9 @@ module reset_check_tb;
 
   // Unknown-value check, from the moment the first reset has acted
   logic   checking = 1'b0;
+  logic   in_reset = 1'b1;
+  longint reset_edge = 0;
+  string  reset_name = "power-on";
   int     errors = 0;
   int     unknown_cycles [string];
   longint first_unknown [string];
@@ -155,6 +162,29 @@ module reset_check_tb;
     end
   endfunction
 
+  function automatic void report_port(string name, logic value, int first_edge);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $error("RESET CHECK FAIL: %s is %b at E%0d of the %s reset (cycle %0d), must be known and low from E%0d",
+             name, value, cycle - reset_edge, reset_name, cycle, first_edge);
+    end
+  endfunction
+
+  // Check the ports in reset until cmd_ready rises again
+  always @(posedge core_clk) begin
+    if (in_reset && cycle >= reset_edge + PORT_EDGE) begin
+      if (cmd_ready !== 1'b0) report_port("cmd_ready", cmd_ready, PORT_EDGE);
+      if (res_valid !== 1'b0) report_port("res_valid", res_valid, PORT_EDGE);
+    end
+    if (in_reset && por_n === 1'b0 && cycle >= reset_edge + AXI_EDGE) begin
+      if (m_axi_arvalid !== 1'b0) report_port("m_axi_arvalid", m_axi_arvalid, AXI_EDGE);
+      if (m_axi_awvalid !== 1'b0) report_port("m_axi_awvalid", m_axi_awvalid, AXI_EDGE);
+      if (m_axi_wvalid !== 1'b0) report_port("m_axi_wvalid", m_axi_wvalid, AXI_EDGE);
+      if (m_axi_rready !== 1'b0) report_port("m_axi_rready", m_axi_rready, AXI_EDGE);
+      if (m_axi_bready !== 1'b0) report_port("m_axi_bready", m_axi_bready, AXI_EDGE);
+    end
+  end
+
   always @(posedge core_clk) begin
     if (checking) begin
       if ($isunknown(cmd_ready)) report_unknown("cmd_ready");
@@ -162,10 +192,12 @@ module reset_check_tb;
       if ($isunknown(m_axi_arvalid)) report_unknown("m_axi_arvalid");
       if ($isunknown(m_axi_awvalid)) report_unknown("m_axi_awvalid");
       if ($isunknown(m_axi_wvalid)) report_unknown("m_axi_wvalid");
-      if ($isunknown(m_axi_wlast)) report_unknown("m_axi_wlast");
       if ($isunknown(m_axi_rready)) report_unknown("m_axi_rready");
       if ($isunknown(m_axi_bready)) report_unknown("m_axi_bready");
       if ($isunknown(scan_out)) report_unknown("scan_out");
+
+      // The interface bounds wlast only as part of a W beat, so it is left free while por_n is low.
+      if (por_n === 1'b1 && $isunknown(m_axi_wlast)) report_unknown("m_axi_wlast");
 
       // payloads while their valid is high
       if (res_valid === 1'b1 && $isunknown(res_data)) report_unknown("res_data");
@@ -184,6 +216,7 @@ module reset_check_tb;
         end
       end
       if (m_axi_wvalid === 1'b1) begin
+        if (por_n !== 1'b1 && $isunknown(m_axi_wlast)) report_unknown("m_axi_wlast");
         if ($isunknown(m_axi_wstrb)) begin
           report_unknown("m_axi_wstrb");
         end else begin
@@ -197,7 +230,8 @@ module reset_check_tb;
     end
   end
 
-  // L2 model: fixed latencies, readies from the run sequence, never reset
+  // L2 model: fixed latencies, readies from the run sequence. It is held idle during a scan shift
+  // and in reset while por_n is low, as the interface asks of the crossbar port.
   typedef struct {
     int     word;
     int     length;
@@ -212,6 +246,7 @@ module reset_check_tb;
   int     read_beats_taken = 0;
   int     write_beats_taken = 0;
   logic   axi_ready = 1'b0;
+  logic   axi_hold = 1'b0;
 
   function automatic logic [255:0] read_word(int word);
     if (word < 0 || word >= MEMORY_WORDS) begin
@@ -223,6 +258,14 @@ module reset_check_tb;
   // Record the transfers of each rising edge
   always @(posedge core_clk) begin
     burst_t burst;
+
+    if (por_n !== 1'b1) begin
+      read_queue.delete();
+      write_queue.delete();
+      response_queue.delete();
+      read_beat = 0;
+      write_beat = 0;
+    end
 
     if (m_axi_arvalid === 1'b1 && m_axi_arready) begin
       burst.word   = int'(m_axi_araddr >> 5);
@@ -277,11 +320,11 @@ module reset_check_tb;
 
   // Drive the L2 side between rising edges
   always @(negedge core_clk) begin
-    m_axi_arready <= axi_ready;
-    m_axi_awready <= axi_ready;
-    m_axi_wready  <= axi_ready;
+    m_axi_arready <= axi_ready && !axi_hold && por_n;
+    m_axi_awready <= axi_ready && !axi_hold && por_n;
+    m_axi_wready  <= axi_ready && !axi_hold && por_n;
 
-    if (read_queue.size() > 0 && read_queue[0].due <= cycle) begin
+    if (!axi_hold && por_n && read_queue.size() > 0 && read_queue[0].due <= cycle) begin
       m_axi_rvalid <= 1'b1;
       m_axi_rdata  <= read_word(read_queue[0].word + read_beat);
       m_axi_rlast  <= (read_beat == read_queue[0].length - 1);
@@ -291,7 +334,7 @@ module reset_check_tb;
       m_axi_rlast  <= 1'b0;
     end
 
-    m_axi_bvalid <= (response_queue.size() > 0 && response_queue[0] <= cycle);
+    m_axi_bvalid <= !axi_hold && por_n && response_queue.size() > 0 && response_queue[0] <= cycle;
   end
 
   // Result beats as they are taken
@@ -366,14 +409,58 @@ module reset_check_tb;
     $display("reset check: %0d result beats %s match the case", count, what);
   endtask
 
+  // Wait for cmd_ready after a reset, which ends the checks of the ports in reset
+  task automatic end_reset(string what);
+    wait_command_ready($sformatf("after the %s reset %s", reset_name, what));
+    in_reset = 1'b0;
+    $display("reset check: cmd_ready high at cycle %0d after the %s reset %s", cycle, reset_name, what);
+  endtask
+
   // Pulse the builder reset and wait for cmd_ready
   task automatic builder_reset(string where);
-    $display("reset check: builder reset %s at cycle %0d", where, cycle);
+    $display("reset check: builder reset %s, E0 at cycle %0d", where, cycle);
+    reset_name = "builder";
+    reset_edge = cycle;
+    in_reset = 1'b1;
     rst_n <= 1'b0;
     wait_cycles(RESET_CYCLES);
     rst_n <= 1'b1;
-    wait_command_ready($sformatf("after the builder reset %s", where));
-    $display("reset check: cmd_ready high at cycle %0d after the builder reset %s", cycle, where);
+    end_reset(where);
+    received.delete();
+  endtask
+
+  // Shift for a few dozen cycles at 10 ns, then hold por_n low from the edge that follows the
+  // shift. The RTL has no scan chains, because they are stitched in the layout, so in RTL the
+  // shift only clocks the logic through the clock gates that scan_en opens. The outputs are
+  // undefined from the rise of scan_en until por_n clears them, so the neighbours ignore them.
+  task automatic scan_shift(string where);
+    $display("reset check: scan shift of %0d cycles %s at cycle %0d", SHIFT_CYCLES, where, cycle);
+    checking = 1'b0;
+    axi_hold <= 1'b1;
+    res_ready <= 1'b0;
+    scan_en <= 1'b1;
+    half_period = 5.0;
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      scan_in <= 16'($urandom);
+      @(negedge core_clk);
+    end
+    $display("reset check: after the shift cmd_ready %b res_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+             cmd_ready, res_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready);
+    half_period = 0.45;
+    scan_en <= 1'b0;
+    scan_in <= '0;
+    reset_name = "power-on";
+    reset_edge = cycle;
+    in_reset = 1'b1;
+    por_n <= 1'b0;
+    $display("reset check: por_n low after the shift, E0 at cycle %0d", cycle);
+    wait_cycles(AXI_EDGE);
+    checking = 1'b1;
+    wait_cycles(RESET_CYCLES - AXI_EDGE);
+    por_n <= 1'b1;
+    axi_hold <= 1'b0;
+    res_ready <= 1'b1;
+    end_reset("after the scan shift");
     received.delete();
   endtask
 
@@ -390,19 +477,20 @@ module reset_check_tb;
     end
     $display("reset check: case %s, first node of %0d references", case_dir, command_beats[3][63:40]);
 
-    // power-on and builder reset together, from an all-unknown start
-    wait_cycles(RESET_ACT_EDGES);
+    // power-on and builder reset together from an all-unknown start, E0 at the first rising edge
+    wait_cycles(AXI_EDGE);
     checking = 1'b1;
-    $display("reset check: checking outputs from cycle %0d, with both resets low", cycle);
-    wait_cycles(RESET_CYCLES - RESET_ACT_EDGES);
+    $display("reset check: checking every output from cycle %0d, with both resets low", cycle);
+    wait_cycles(RESET_CYCLES - AXI_EDGE);
     rst_n <= 1'b1;
     por_n <= 1'b1;
     $display("reset check: resets released at cycle %0d", cycle);
+    end_reset("from power-up");
     wait_cycles(IDLE_CYCLES);
     if (cmd_ready !== 1'b1) begin
       finish_failed("cmd_ready low after the idle stretch");
     end
-    $display("reset check: %0d idle cycles after reset, %0d unknown values so far", IDLE_CYCLES, errors);
+    $display("reset check: %0d idle cycles after reset, %0d unknown values or errors so far", IDLE_CYCLES, errors);
 
     // one node, undisturbed
     axi_ready <= 1'b1;
@@ -430,6 +518,19 @@ module reset_check_tb;
     // the node again after both resets
     send_beats(0, 4);
     expect_results(6, "after the builder resets");
+    received.delete();
+
+    // scan shift with an AR presented and reads outstanding, then por_n alone
+    start = read_beats_taken;
+    send_beats(0, 4);
+    while (read_beats_taken == start || m_axi_arvalid !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    scan_shift("with reads outstanding");
+
+    // the node again after the shift
+    send_beats(0, 4);
+    expect_results(6, "after the scan shift");
     wait_cycles(IDLE_CYCLES);
 
     if (errors > 0) begin

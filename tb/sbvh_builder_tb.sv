@@ -4,7 +4,16 @@ module sbvh_builder_tb;
 
   import sbvh_tb_pkg::*;
 
-  localparam int RESET_GRACE = 4;
+  // Edges of a reset counted from E0, the first rising edge that samples a reset pin low. The
+  // checks of cmd_ready and res_valid start at E3 and those of the AXI outputs at E4.
+  localparam int RESET_PORT_EDGE = 3;
+  localparam int RESET_AXI_EDGE = 4;
+
+  // reset kinds
+  localparam int RESET_BUILDER = 0;
+  localparam int RESET_POWER_ON = 1;
+  localparam int RESET_BOTH = 2;
+
   localparam int BIN_DEPTH = 16;
   localparam int DECISION_LATENCY_MAX = 16;
 
@@ -34,9 +43,9 @@ module sbvh_builder_tb;
   logic         por_n = 1'b0;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
-  logic         cmd_valid;
+  wire          cmd_valid;
   logic [127:0] cmd_data;
-  logic         res_ready;
+  wire          res_ready;
   logic         m_axi_arready;
   logic [3:0]   m_axi_rid;
   logic [255:0] m_axi_rdata;
@@ -167,12 +176,15 @@ module sbvh_builder_tb;
   logic        active = 1'b0;
   logic        flush = 1'b0;
   logic        draining = 1'b0;
-  logic        quiet = 1'b0;
+  logic        reset_window = 1'b1;
+  longint      reset_edge = 0;
+  string       reset_name = "power-on";
   logic        driver_start = 1'b0;
-  logic        driver_abort = 1'b0;
   logic        board_start = 1'b0;
   logic        board_abort = 1'b0;
   logic        wready_force_low = 1'b0;
+  logic        arready_force_low = 1'b0;
+  logic        awready_force_low = 1'b0;
   int          inject_node = -1;
   logic [3:0]  inject_status = 4'd0;
   logic        r_inject_arm = 1'b0;
@@ -188,6 +200,8 @@ module sbvh_builder_tb;
   logic [15:0] hold_list_word = '0;
   logic [15:0] hold_word = '0;
   int          pass_number = 0;
+  int          lead_first = 0;
+  int          lead_count = 0;
   bit          dirty [0:MAX_NODES-1];
 
   // status from the bench modules
@@ -205,7 +219,11 @@ module sbvh_builder_tb;
   longint     last_completion_cycle;
   wire        last_completion_write;
   wire        driver_done;
+  wire        driver_valid;
+  wire        res_ready_allow;
   int         driver_sent;
+  int         driver_current;
+  int         driver_last_taken;
   int         result_beats;
   int         decisions;
   int         children;
@@ -219,14 +237,18 @@ module sbvh_builder_tb;
   // The injected node can be in flight only while at most two children beats wait in the result queue.
   wire inject_window = children <= inject_node && children + 2 >= inject_node;
 
+  // The scheduler holds cmd_valid and res_ready low while por_n is low.
+  assign cmd_valid = driver_valid && por_n;
+  assign res_ready = res_ready_allow && por_n;
+
   // ready sources
   ready_source u_arready (
-    .clk(core_clk), .active(active), .force_low(1'b0), .seed(seed ^ 32'h0000_0011),
+    .clk(core_clk), .active(active), .force_low(arready_force_low), .seed(seed ^ 32'h0000_0011),
     .percent(arready_percent), .high_min(stretch_high_min), .high_max(stretch_high_max),
     .low_min(stretch_low_min), .low_max(stretch_low_max), .ready(arready_allow)
   );
   ready_source u_awready (
-    .clk(core_clk), .active(active), .force_low(1'b0), .seed(seed ^ 32'h0000_0223),
+    .clk(core_clk), .active(active), .force_low(awready_force_low), .seed(seed ^ 32'h0000_0223),
     .percent(awready_percent), .high_min(stretch_high_min), .high_max(stretch_high_max),
     .low_min(stretch_low_min), .low_max(stretch_low_max), .ready(awready_allow)
   );
@@ -238,7 +260,7 @@ module sbvh_builder_tb;
   ready_source u_res_ready (
     .clk(core_clk), .active(active), .force_low(1'b0), .seed(seed ^ 32'h0004_5647),
     .percent(res_ready_percent), .high_min(stretch_high_min), .high_max(stretch_high_max),
-    .low_min(stretch_low_min), .low_max(stretch_low_max), .ready(res_ready)
+    .low_min(stretch_low_min), .low_max(stretch_low_max), .ready(res_ready_allow)
   );
   ready_source u_r_allow (
     .clk(core_clk), .active(active), .force_low(1'b0), .seed(seed ^ 32'h0056_7859),
@@ -279,7 +301,8 @@ module sbvh_builder_tb;
   );
 
   axi_protocol_checker u_axi_check (
-    .clk(core_clk), .active(active), .flush(flush), .draining(draining), .quiet(quiet),
+    .clk(core_clk), .active(active), .flush(flush), .draining(draining),
+    .in_reset(reset_window), .reset_edge(reset_edge),
     .w_taken(w_taken), .w_taken_word(w_taken_word), .w_taken_cycle(w_taken_cycle),
     .reads_outstanding(reads_outstanding), .writes_outstanding(writes_outstanding),
     .port_busy(port_busy), .last_completion_cycle(last_completion_cycle),
@@ -299,9 +322,10 @@ module sbvh_builder_tb;
   );
 
   cmd_driver u_cmd (
-    .clk(core_clk), .start(driver_start), .abort(driver_abort), .seed(seed ^ 32'h0077_0001),
-    .gap_percent(cmd_gap_percent), .gap_max(cmd_gap_max), .cmd_ready(cmd_ready),
-    .cmd_valid(cmd_valid), .cmd_data(cmd_data), .done(driver_done), .sent(driver_sent)
+    .clk(core_clk), .start(driver_start), .seed(seed ^ 32'h0077_0001),
+    .gap_percent(cmd_gap_percent), .gap_max(cmd_gap_max), .lead_first(lead_first), .lead_count(lead_count),
+    .cmd_ready(cmd_ready && por_n), .cmd_valid(driver_valid), .cmd_data(cmd_data), .done(driver_done), .sent(driver_sent),
+    .current(driver_current), .last_taken(driver_last_taken)
   );
 
   result_scoreboard u_results (
@@ -423,13 +447,13 @@ module sbvh_builder_tb;
     pass_number++;
     inject_node = node;
     inject_status = status;
-    driver_abort = 1'b0;
     board_abort = 1'b0;
     driver_start = 1'b1;
     board_start = 1'b1;
     @(negedge core_clk);
     driver_start = 1'b0;
     board_start = 1'b0;
+    lead_count = 0;
     if (status != 4'd0) $display("cycle %0d: pass %0d starts, node %0d to end with status %0d", cycle, pass_number, node, status);
     else $display("cycle %0d: pass %0d starts", cycle, pass_number);
   endtask
@@ -458,7 +482,8 @@ module sbvh_builder_tb;
       if (cmd_ready === 1'b1) break;
       if (waited > 100000) begin
         report_error("cmd_ready did not rise within 100000 cycles of the reset");
-        return;
+        $display("BENCH FAIL");
+        $fatal(1, "watchdog");
       end
     end
     // Both rules of the interface count four edges to the first edge that can take a command beat,
@@ -472,35 +497,98 @@ module sbvh_builder_tb;
       $display("cycle %0d: cmd_ready high %0d cycles after the reset was released", cycle, cycle - released_edge);
     if (port_busy) report_error("cmd_ready high while AXI transactions are outstanding");
     if (!cmd_valid) report_error("bench did not present the first command beat at cmd_ready");
-    quiet = 1'b0;
+    reset_window = 1'b0;
     draining = 1'b0;
   endtask
 
-  // Assert a reset for a number of cycles, release it, restart the case and check the drain.
-  task automatic pulse_reset(input bit power_on, input int low_cycles, input string reason,
+  // Apply a reset when one beat of the case's command list meets cmd_ready. The beats go out back to
+  // back meanwhile, so that with rst_n alone E0, E1 and E2 can each take one.
+  task automatic reset_on_command(input int kind, input int index, input int low_cycles, input string reason);
+    int gap_setting;
+    bit found;
+    gap_setting = cmd_gap_percent;
+    cmd_gap_percent = 0;
+    found = 0;
+    while (!found && !pass_done) begin
+      @(negedge core_clk);
+      if (cmd_valid && cmd_ready && driver_current == index) found = 1;
+    end
+    if (!found) report_error($sformatf("command beat %0d never met cmd_ready", index));
+    pulse_reset(kind, low_cycles, reason, -1, -1);
+    cmd_gap_percent = gap_setting;
+  endtask
+
+  // Wait until an AR (or an AW) burst is first presented and its ready is low, so that the next
+  // rising edge does not take it.
+  task automatic await_new_address(input bit write, output bit found);
+    logic held;
+    held = write ? m_axi_awvalid && !m_axi_awready : m_axi_arvalid && !m_axi_arready;
+    found = 0;
+    while (!found && !pass_done) begin
+      @(negedge core_clk);
+      if (write) begin
+        if (m_axi_awvalid && !held && !m_axi_awready) found = 1;
+        held = m_axi_awvalid && !m_axi_awready;
+      end else begin
+        if (m_axi_arvalid && !held && !m_axi_arready) found = 1;
+        held = m_axi_arvalid && !m_axi_arready;
+      end
+    end
+  endtask
+
+  // A reset discards a descriptor of which E2 or an earlier edge took only the first beats. The pass
+  // after it starts with the rest of that descriptor, which the builder must accept and drop.
+  function automatic void choose_lead();
+    int last;
+    last = driver_last_taken;
+    lead_count = 0;
+    if (driver_done || last < 0 || last + 1 >= num_cmd || !(beat_type(cmd_beats[last]) inside {4'd2, 4'd3, 4'd4})) return;
+    lead_first = last + 1;
+    while (lead_first + lead_count < num_cmd && beat_type(cmd_beats[lead_first + lead_count]) != 4'd5
+           && beat_type(cmd_beats[lead_first + lead_count]) != 4'd2)
+      lead_count++;
+    if (lead_first + lead_count < num_cmd && beat_type(cmd_beats[lead_first + lead_count]) == 4'd5) lead_count++;
+    $display("cycle %0d: descriptor cut at command beat %0d, the next pass starts with beats %0d to %0d",
+             cycle, last, lead_first, lead_first + lead_count - 1);
+  endfunction
+
+  // Assert a reset for a number of cycles, release it, restart the case and check the drain. The
+  // driver keeps presenting its beats until the restart, so the builder can take some at E0 to E2.
+  task automatic pulse_reset(input int kind, input int low_cycles, input string reason,
                              input int next_node, input int next_kind);
     longint release_edge;
-    string  kind;
-    kind = power_on ? "power-on" : "builder";
-    $display("cycle %0d: %s reset %s", cycle, kind, reason);
-    driver_abort = 1'b1;
-    board_abort = 1'b1;
+    case (kind)
+      RESET_POWER_ON: reset_name = "power-on";
+      RESET_BOTH: reset_name = "power-on and builder";
+      default: reset_name = "builder";
+    endcase
+    $display("cycle %0d: %s reset %s, E0 at edge %0d", cycle, reset_name, reason, cycle);
+    reset_edge = cycle;
+    reset_window = 1'b1;
     draining = 1'b1;
     r_inject_arm = 1'b0;
     b_inject_arm = 1'b0;
-    if (power_on) begin
+    if (kind != RESET_BUILDER) begin
       por_n = 1'b0;
       flush = 1'b1;
-    end else begin
-      rst_n = 1'b0;
     end
-    repeat (RESET_GRACE) @(negedge core_clk);
-    quiet = 1'b1;
-    repeat (low_cycles - RESET_GRACE) @(negedge core_clk);
-    rst_n = 1'b1;
-    por_n = 1'b1;
-    flush = 1'b0;
-    release_edge = cycle;
+    if (kind != RESET_POWER_ON) rst_n = 1'b0;
+
+    // Result beats up to E2 still belong to the pass, and the next pass starts after both E2
+    // and the release.
+    for (int step = 1; step <= low_cycles || step <= RESET_PORT_EDGE; step++) begin
+      @(negedge core_clk);
+      if (step == RESET_PORT_EDGE) begin
+        board_abort = 1'b1;
+        choose_lead();
+      end
+      if (step == low_cycles) begin
+        rst_n = 1'b1;
+        por_n = 1'b1;
+        flush = 1'b0;
+        release_edge = cycle;
+      end
+    end
     if (next_kind >= 0) begin
       arm_error(next_node, next_kind);
       start_pass(next_node, error_status(next_kind));
@@ -644,15 +732,21 @@ module sbvh_builder_tb;
   longint last_progress = 0;
   logic [31:0] drop_state = 32'd5;
   int     wready_hold = 0;
+  int     address_hold = 0;
   logic   res_held = 1'b0;
 
   always @(posedge core_clk) begin
-    int latency;
+    int     latency;
+    longint reset_step;
+    logic   axi_quiet;
+
+    reset_step = cycle - reset_edge;
+    axi_quiet = reset_window && reset_step >= RESET_AXI_EDGE;
 
     // watchdogs
     if ((cmd_valid && cmd_ready) || (res_valid && res_ready) || (m_axi_arvalid && m_axi_arready)
         || (m_axi_rvalid && m_axi_rready) || (m_axi_awvalid && m_axi_awready)
-        || (m_axi_wvalid && m_axi_wready) || (m_axi_bvalid && m_axi_bready) || !active || quiet)
+        || (m_axi_wvalid && m_axi_wready) || (m_axi_bvalid && m_axi_bready) || !active || reset_window)
       last_progress = cycle;
     if (cycle - last_progress > longint'(idle_limit)) begin
       report_error($sformatf("watchdog: no transfer on any port for %0d cycles (pass %0d, %0d of %0d result beats, %0d of %0d command beats, %0d reads and %0d writes outstanding, cmd_valid %0d cmd_ready %0d res_valid %0d res_ready %0d arvalid %0d awvalid %0d wvalid %0d rready %0d bready %0d)",
@@ -667,16 +761,39 @@ module sbvh_builder_tb;
       $fatal(1, "watchdog");
     end
 
+    // Ports in reset. cmd_ready and res_valid are low after E2 until cmd_ready rises again, and
+    // while por_n is low the AXI valids and the R and B readies are low after E3.
+    if (reset_window && reset_step >= RESET_PORT_EDGE) begin
+      if (cmd_ready !== 1'b0)
+        report_error($sformatf("cmd_ready %b at E%0d of the %s reset (E0 at edge %0d), must be low after E2 (cmd_valid %b)",
+                               cmd_ready, reset_step, reset_name, reset_edge, cmd_valid));
+      if (res_valid !== 1'b0)
+        report_error($sformatf("res_valid %b at E%0d of the %s reset (E0 at edge %0d), must be low after E2 (res_ready %b)",
+                               res_valid, reset_step, reset_name, reset_edge, res_ready));
+    end
+    if (axi_quiet && !por_n
+        && {m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready} !== 5'b0)
+      report_error($sformatf("arvalid %b awvalid %b wvalid %b rready %b bready %b at E%0d of the %s reset (E0 at edge %0d), must be low after E3 while por_n is low",
+                             m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready, m_axi_bready, reset_step,
+                             reset_name, reset_edge));
+
     // port rules outside the AXI channels
     if (active && !flush) begin
       if ($isunknown(cmd_ready)) report_error("cmd_ready unknown after reset");
-      if (quiet && cmd_ready) report_error("cmd_ready high while the builder is in reset or draining");
-      if (quiet && res_valid) report_error("res_valid high while the builder is in reset or draining");
       if (res_valid && !res_held && res_data[127:124] == RES_CHILDREN && !draining
           && (writes_outstanding > 0 || m_axi_awvalid || m_axi_wvalid))
         report_error("children beat sent before the last write response of the node");
     end
     res_held = res_valid && !res_ready;
+
+    // AR and AW readies held low across a reset
+    if (address_hold > 0) begin
+      address_hold--;
+      if (address_hold == 0) begin
+        arready_force_low <= 1'b0;
+        awready_force_low <= 1'b0;
+      end
+    end
 
     // W drops in mid-burst
     if (wready_hold > 0) begin
@@ -704,7 +821,7 @@ module sbvh_builder_tb;
 
       // A node of up to 512 references is read in its binning pass alone, so its child lists
       // may overlap its reference list.
-      if (!quiet && decisions == children + 1 && children < num_nodes && children < MAX_NODES
+      if (!axi_quiet && decisions == children + 1 && children < num_nodes && children < MAX_NODES
           && nodes[children].ref_count <= 24'd512)
         report_error($sformatf("AR at %h in the partition pass of node %0d, which has only %0d references",
                                m_axi_araddr, children, nodes[children].ref_count));
@@ -733,7 +850,7 @@ module sbvh_builder_tb;
         large_last_write[k] = w_taken_cycle;
         large_write_beats[k]++;
       end
-      if (m_axi_rvalid && m_axi_rready && !quiet && decisions == large_node[k] + 1 && children == large_node[k]) begin
+      if (m_axi_rvalid && m_axi_rready && !axi_quiet && decisions == large_node[k] + 1 && children == large_node[k]) begin
         if (in_ref_list(large_node[k], r_word)) large_list_beats[k]++;
         else large_gather_beats[k]++;
       end
@@ -868,6 +985,7 @@ module sbvh_builder_tb;
     int node;
     int skip;
     bit fired;
+    int ready_setting;
     longint power_on_release;
 
     for (int n = 0; n < MAX_NODES; n++) dirty[n] = 0;
@@ -888,7 +1006,6 @@ module sbvh_builder_tb;
     // power-on reset, both resets low from time 0
     repeat (10) @(negedge core_clk);
     active = 1'b1;
-    quiet = 1'b1;
     draining = 1'b1;
     rst_n = 1'b1;
     por_n = 1'b1;
@@ -906,6 +1023,28 @@ module sbvh_builder_tb;
       "reset": begin
         node = error_node(0);
 
+        // Beat 0 of the case is its configuration, and each descriptor takes four beats from
+        // beat 1 on. A reset on a command beat is followed by one that waits for the first
+        // node's results, which a node started by a discarded beat would displace.
+
+        // builder reset on a middle beat of the second descriptor, whose last beat E2 takes
+        reset_on_command(RESET_BUILDER, 6, 3, "on a middle beat of a descriptor");
+
+        // builder reset on a children beat, with res_ready high from E0 to E3
+        ready_setting = res_ready_percent;
+        res_ready_percent = 100;
+        fired = 0;
+        while (!fired && !pass_done) begin
+          @(negedge core_clk);
+          if (res_valid && res_ready && res_data[127:124] == RES_CHILDREN) fired = 1;
+        end
+        if (!fired) report_error("no children beat met res_ready");
+        pulse_reset(RESET_BUILDER, 4, "on a children beat", -1, -1);
+        res_ready_percent = ready_setting;
+
+        // builder reset on the last beat of the first descriptor
+        reset_on_command(RESET_BUILDER, 4, 4, "on the last beat of a descriptor");
+
         // builder reset in mid-burst, with W held off across it
         fired = 0;
         while (!fired && !pass_done) begin
@@ -915,7 +1054,18 @@ module sbvh_builder_tb;
         if (!fired) $display("NOTE: no multi-beat write burst seen, reset applied after the pass");
         wready_force_low = 1'b1;
         wready_hold = 12;
-        pulse_reset(0, 6, "in mid-burst", -1, -1);
+        pulse_reset(RESET_BUILDER, 6, "in mid-burst", -1, -1);
+
+        // builder reset as short as the interface allows, two edges low, on the first beat of the
+        // first descriptor
+        reset_on_command(RESET_BUILDER, 1, 2, "for two edges");
+
+        // builder reset as an AW burst is first presented, with awready low across the reset
+        await_new_address(1'b1, fired);
+        if (!fired) report_error("no new AW burst seen");
+        awready_force_low = 1'b1;
+        address_hold = 8;
+        pulse_reset(RESET_BUILDER, 4, "as an AW burst is first presented", -1, -1);
 
         // builder reset while triangle gathers are outstanding
         fired = 0;
@@ -924,7 +1074,7 @@ module sbvh_builder_tb;
           if (gathers >= 3 && reads_outstanding > 0) fired = 1;
         end
         if (!fired) $display("NOTE: no gathers outstanding, reset applied after the pass");
-        pulse_reset(0, 5, "in mid-gather", node, (node >= 0) ? 0 : -1);
+        pulse_reset(RESET_BUILDER, 5, "in mid-gather", node, (node >= 0) ? 0 : -1);
 
         // builder reset just after a node ended by a read error
         if (node >= 0) begin
@@ -935,16 +1085,26 @@ module sbvh_builder_tb;
           end
           if (!fired) report_error($sformatf("node %0d did not end with its read error", node));
           if (!r_inject_fired) report_error($sformatf("read error for node %0d never injected", node));
-          pulse_reset(0, 4, "after the error-ended node", -1, -1);
+          pulse_reset(RESET_BUILDER, 4, "after the error-ended node", -1, -1);
         end
+
+        // builder reset as an AR burst is first presented, with arready low across the reset
+        await_new_address(1'b0, fired);
+        if (!fired) report_error("no new AR burst seen");
+        arready_force_low = 1'b1;
+        address_hold = 8;
+        pulse_reset(RESET_BUILDER, 4, "as an AR burst is first presented", -1, -1);
+
+        // both resets together with the first node started and the second descriptor half sent
+        reset_on_command(RESET_BOTH, 7, 6, "on a middle beat of a descriptor");
 
         // power-on reset with traffic in flight
         fired = 0;
         while (!fired && !pass_done) begin
           @(negedge core_clk);
-          if (reads_outstanding >= 2 || writes_outstanding >= 1) fired = 1;
+          if (decisions > 0 && (reads_outstanding >= 2 || writes_outstanding >= 1)) fired = 1;
         end
-        pulse_reset(1, 8, "in mid-traffic", -1, -1);
+        pulse_reset(RESET_POWER_ON, 8, "in mid-traffic", -1, -1);
         finish_pass();
       end
 
@@ -977,7 +1137,7 @@ module sbvh_builder_tb;
         for (int c = 1; c < case_names.size(); c++) begin
           check_memory();
           load_case(case_names[c]);
-          pulse_reset(1, 8, {"before case ", case_names[c]}, -1, -1);
+          pulse_reset(RESET_POWER_ON, 8, {"before case ", case_names[c]}, -1, -1);
           finish_pass();
         end
       end

@@ -1,3 +1,0 @@
-# sbvh_builder ECO 1 sign-off limits: the same limits as the released block
-
-include = "signoff/sbvh_builder.limits.toml"
