@@ -67,6 +67,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Spare cell groups lie within this Manhattan distance of every row point, which
+# leaves 6 um of the 40 um bound for a group's own spread and legalization.
+export SPARE_RADIUS = 34
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # clock tree

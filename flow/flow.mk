@@ -60,7 +60,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_BUILD) -f $(FLOW_HOME)/Makefile \
         -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS := $(addprefix $(REPO)/flow/,config.mk dont_use.tcl scan_swap.tcl macro_row.tcl macro_place.tcl pins.tcl pdn.tcl)
-PLACE_HOOKS := $(addprefix $(REPO)/flow/,config.mk scan_stitch.tcl post_global_place.tcl port_buffers.tcl scan_enable_tree.tcl report_place.tcl)
+PLACE_HOOKS := $(addprefix $(REPO)/flow/,config.mk scan_stitch.tcl post_global_place.tcl port_buffers.tcl scan_enable_tree.tcl spare_cells.tcl report_place.tcl)
 
 .PHONY: synth floorplan place congestion check_floorplan cts route eco final pictures views flow-check ci-flow
 

@@ -280,20 +280,25 @@ foreach net [$block getNets] {
 result routing_layers [expr {$top_number <= 7 && ![llength $high]}] \
   [expr {[llength $high] ? "above M7: [lrange $high 0 5]" : "signals up to $top_layer, none above M7"}]
 
-# scan: every flop a scan flop, and the chains once stitched
+# Scan: every flop a scan flop, and the chains once stitched. The spare flops
+# are plain flops that join no chain, so they are counted apart.
 set plain {}
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    if {[string match SDFH* [$master getName]]} {
+    if {[string match spare_g* [$inst getName]] && ![string match SDF* [$master getName]]} {
+      incr spare_flops
+    } elseif {[string match SDFH* [$master getName]]} {
       lappend flops $inst
     } else {
       lappend plain [$inst getName]
     }
   }
 }
-result scan_flops [expr {![llength $plain]}] "[llength $flops] SDFH flops, [llength $plain] without scan [lrange $plain 0 3]"
+result scan_flops [expr {![llength $plain]}] \
+  "[llength $flops] SDFH flops, [llength $plain] without scan [lrange $plain 0 3], $spare_flops spare flops apart"
 
 # A buffer or inverter: one signal input, one output, no state.
 proc is_repeater {master} {
