@@ -43,7 +43,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model-test cases-check function reset-check ci-flow early
+ci: model-test cases-check function reset-check ci-flow spare-check early
 
 # Rebuild every stage from a clean checkout to GDS and the views, run the
 # whole sign-off configuration, then the project's own checks. Not part of CI.

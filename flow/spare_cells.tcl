@@ -3,11 +3,12 @@
 # Every group holds one set of gates and flops for a metal-only fix. The groups
 # stand on a staggered lattice over the standard-cell area, whose Manhattan
 # covering radius is its pitch, and a group is added wherever a row point is
-# still further than SPARE_RADIUS from every group (the macro channels). The
-# pitch is one sample step under the radius, since a lattice site moves to the
-# nearest row point. Inputs are
+# still further than SPARE_RADIUS from every group (the macro channels). Inputs are
 # tied low through one tie cell a group, outputs are left open, and the flops
 # take core_clk, so that the tree builder balances them with the registers.
+# The flops are scan flops on no chain, with SE on scan_en and SI tied low, so
+# that a fix which uses one can also splice it into a chain in metal. This runs
+# before the scan_en tree is built, which then takes their SE pins.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,7 +26,7 @@ set group_cells {
   ao    AO22x1_ASAP7_75t_L    1
   aoi   AOI22x1_ASAP7_75t_L   1
   buf   BUFx8_ASAP7_75t_L     1
-  flop  DFFHQNx1_ASAP7_75t_L  2
+  flop  SDFHx1_ASAP7_75t_L    2
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 foreach {kind name count} $group_cells {
@@ -152,6 +153,15 @@ proc add_cell {block master name x y} {
 }
 
 set clock_net [[$block findBTerm core_clk] getNet]
+
+# Take scan_en behind its port buffer, where the scan_en tree starts.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match *buffer* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    set scan_enable_net [[$inst findITerm Y] getNet]
+  }
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
 foreach group [lsort -command {apply {{a b} {
@@ -177,6 +187,8 @@ foreach group [lsort -command {apply {{a b} {
         }
         if {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
+        } elseif {[$mterm getName] eq "SE"} {
+          $iterm connect $scan_enable_net
         } else {
           $iterm connect $tie_net
         }

@@ -281,14 +281,14 @@ result routing_layers [expr {$top_number <= 7 && ![llength $high]}] \
   [expr {[llength $high] ? "above M7: [lrange $high 0 5]" : "signals up to $top_layer, none above M7"}]
 
 # Scan: every flop a scan flop, and the chains once stitched. The spare flops
-# are plain flops that join no chain, so they are counted apart.
+# join no chain, so they are counted apart.
 set plain {}
 set flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    if {[string match spare_g* [$inst getName]] && ![string match SDF* [$master getName]]} {
+    if {[string match spare_g* [$inst getName]]} {
       incr spare_flops
     } elseif {[string match SDFH* [$master getName]]} {
       lappend flops $inst

@@ -21,12 +21,12 @@ CHECK_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
               $(foreach flavour,L SL R,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
               $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(CHECK_LEF_DIR)/$(macro).lef)
 
-.PHONY: checks reset-check scan-check slvt-check clock-report views-check
+.PHONY: checks reset-check scan-check slvt-check clock-report spare-check views-check
 
 # Run every check, even after one has failed, and fail at the end.
 checks:
 	@status=0; \
-	for check in reset-check scan-check slvt-check clock-report views-check checks-bad; do \
+	for check in reset-check scan-check slvt-check clock-report spare-check views-check checks-bad; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
@@ -68,6 +68,40 @@ clock-report:
 	  $(call run_layout_script,$(CHECKS_REPO)/scripts/layout_report.tcl,$(CHECKS_BUILD)/layout/fast.log)
 	@grep -A8 -E "^layout report|^Clock" $(CHECKS_BUILD)/layout/fast.log | grep -E "^layout report|skew$$"
 
+# scan_en in shift mode at both corners: setup and hold from the port into the scan
+# selects and clock gate test enables, its sinks, insertion delay and buffers, and
+# the whole mode's worst slack beside them. A report, not a check. The flow extracts
+# the wires once, with the kit's one set of RC rules, so both corners read the same
+# SPEF unless these name others.
+SCAN_ENABLE_SDC ?= $(CHECKS_REPO)/constraints/shift.sdc
+SCAN_ENABLE_SPEF_SLOW ?= $(LAYOUT_SPEF)
+SCAN_ENABLE_SPEF_FAST ?= $(LAYOUT_SPEF)
+SCAN_ENABLE_ENV = $(LAYOUT_REPORT_ENV) LAYOUT_SDC=$(SCAN_ENABLE_SDC) LAYOUT_WORK=$(CHECKS_BUILD)/scan_enable
+
+.PHONY: scan-enable-report
+
+scan-enable-report:
+	@mkdir -p $(CHECKS_BUILD)/scan_enable
+	@echo "scan enable report: slow corner, log in $(CHECKS_BUILD)/scan_enable/slow.log"
+	@$(SCAN_ENABLE_ENV) LAYOUT_SPEF=$(SCAN_ENABLE_SPEF_SLOW) LAYOUT_CORNER=slow \
+	  $(call run_layout_script,$(CHECKS_REPO)/scripts/scan_enable_report.tcl,$(CHECKS_BUILD)/scan_enable/slow.log)
+	@grep -E "^scan enable report" $(CHECKS_BUILD)/scan_enable/slow.log
+	@echo "scan enable report: fast corner, log in $(CHECKS_BUILD)/scan_enable/fast.log"
+	@$(SCAN_ENABLE_ENV) LAYOUT_SPEF=$(SCAN_ENABLE_SPEF_FAST) LAYOUT_CORNER=fast \
+	  $(call run_layout_script,$(CHECKS_REPO)/scripts/scan_enable_report.tcl,$(CHECKS_BUILD)/scan_enable/fast.log)
+	@grep -E "^scan enable report" $(CHECKS_BUILD)/scan_enable/fast.log
+
+# spare cell groups of the final layout: contents, ties, clock, and the distance
+# from every standard cell to the nearest spare of each kind
+SPARE_BOUND_UM ?= 40
+SPARE_CHECK = SPARE_BOUND_UM=$(SPARE_BOUND_UM) $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/spare_cells.tcl
+
+spare-check:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@echo "spare check: $(LAYOUT_DB), log in $(CHECKS_BUILD)/spares/spares.log"
+	@SPARE_DB=$(LAYOUT_DB) $(SPARE_CHECK) > $(CHECKS_BUILD)/spares/spares.log 2>&1; \
+	status=$$?; grep -E "^spare check: ([0-9]+ groups|kind|distance|area)|SPARE CHECK" $(CHECKS_BUILD)/spares/spares.log; exit $$status
+
 # Read the hand-off views as the chip does: the LEF against the signed-off DEF, and
 # each Liberty model in a small top with the locked port budgets, whose port slacks
 # must lie within VIEWS_TOLERANCE_PS of the sign-off run's flat figures. An output
@@ -101,8 +135,10 @@ idle-power:
 	  $(CHECKS_BUILD)/idle --limits signoff/sbvh_builder.limits.toml > $(CHECKS_BUILD)/idle/idle_power.txt
 	@cat $(CHECKS_BUILD)/idle/idle_power.txt
 
-# Each check run once on a bad input (scripts/bad_inputs.py), where it must fail
-# with its own FAIL line; the target fails if any of them passes or cannot start.
+# Each check run once on a bad input (scripts/bad_inputs.py, and for the spare
+# check scripts/bad_spares.tcl), where it must fail with its own FAIL line; the
+# target fails if any of them passes or cannot start. The spare check must fail
+# on the distance, not only on some other fault of the layout.
 BAD_DIR := $(CHECKS_BUILD)/bad
 BAD_INPUTS := $(BAD_DIR)/inputs
 
@@ -113,6 +149,9 @@ checks-bad:
 	@mkdir -p $(BAD_DIR)
 	@cd $(CHECKS_REPO) && python3 scripts/bad_inputs.py --rtl $(CHECK_RTL) --netlist $(CHECK_NETLIST) \
 	  --sdc $(LAYOUT_SDC) --views $(VIEWS_DIR) --out $(BAD_INPUTS)
+	@SPARE_DB=$(LAYOUT_DB) SPARE_BAD_DB=$(BAD_INPUTS)/spares_removed.odb \
+	  $(call run_layout_script,$(CHECKS_REPO)/scripts/bad_spares.tcl,$(BAD_DIR)/spares_removed.log)
+	@grep "^bad input" $(BAD_DIR)/spares_removed.log
 	@status=0; \
 	expect_fail() { \
 	  name=$$1; pattern=$$2; log=$(BAD_DIR)/$$name.log; shift 2; \
@@ -131,5 +170,6 @@ checks-bad:
 	  $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/slvt_share.tcl; \
 	expect_fail clock "LAYOUT REPORT FAIL" env $(LAYOUT_REPORT_ENV) LAYOUT_SDC=$(BAD_INPUTS)/no_clock.sdc \
 	  LAYOUT_WORK=$(BAD_DIR)/layout LAYOUT_CORNER=slow $(LAYOUT_BATCH) $(CHECKS_REPO)/scripts/layout_report.tcl; \
+	expect_fail spares "SPARE CHECK FAIL: distance" env SPARE_DB=$(BAD_INPUTS)/spares_removed.odb $(SPARE_CHECK); \
 	expect_fail views "VIEWS CHECK FAIL" $(VIEWS_CHECK) --views $(BAD_INPUTS)/views --work $(BAD_DIR)/views; \
 	exit $$status

@@ -59,17 +59,23 @@ proc cell_kind {master} {
 
 set kinds {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![dict exists $kinds $name]} {
     dict set kinds $name [cell_kind $master]
   }
-  if {[dict get $kinds $name] eq "scan"} {
+  if {[dict get $kinds $name] ne "scan"} {
+    continue
+  }
+  if {[string match spare_g* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
-puts "scan trace: $scan_flops scan flops"
+puts "scan trace: $scan_flops scan flops, and $spare_flops spare flops that join no chain"
 
 # List the masters with their signal pin counts in SCAN_MASTERS, for the simulation models.
 if {[info exists ::env(SCAN_MASTERS)]} {

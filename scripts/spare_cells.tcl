@@ -61,7 +61,7 @@ set plan {
   ao    {^AO22x}   1
   aoi   {^AOI22x}  1
   buf   {^BUFx}    1
-  flop  {^DFF}     2
+  flop  {^SDFH}    2
   tie   {^TIELOx}  1
 }
 set kinds [lmap {kind pattern planned} $plan {set kind}]
@@ -197,34 +197,36 @@ foreach group $group_names {
   }
 }
 
-# The clock port must reach a flop's CLK through buffers and inverters alone,
-# which holds both before the tree is built (the port's own net) and after.
-set clock_port core_clk
-if {[$block findBTerm $clock_port] eq "NULL"} {
-  fail "no port $clock_port, so no flop can be on the clock"
+# A port must reach a flop's CLK (core_clk) or SE (scan_en) through buffers and
+# inverters alone, which holds both before its tree is built (the port's own
+# net) and after.
+foreach port {core_clk scan_en} {
+  if {[$block findBTerm $port] eq "NULL"} {
+    fail "no port $port, so no spare flop can be on it"
+  }
 }
 
-proc clock_fault {net} {
-  global clock_port clock_verdict
-  if {[info exists clock_verdict($net)]} {
-    return $clock_verdict($net)
+proc tree_fault {net port} {
+  global tree_verdict
+  if {[info exists tree_verdict($net,$port)]} {
+    return $tree_verdict($net,$port)
   }
-  set fault "no path to $clock_port within 64 stages"
+  set fault "no path to $port within 64 stages"
   set current $net
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[lsearch -exact [lmap bterm [$current getBTerms] {$bterm getName}] $clock_port] >= 0} {
+    if {[lsearch -exact [lmap bterm [$current getBTerms] {$bterm getName}] $port] >= 0} {
       set fault ""
       break
     }
     set drivers [lmap iterm [$current getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
     if {[llength $drivers] != 1} {
-      set fault "[$current getName] has [llength $drivers] drivers and no port $clock_port"
+      set fault "[$current getName] has [llength $drivers] drivers and no port $port"
       break
     }
     set driver [[lindex $drivers 0] getInst]
     set driver_master [[$driver getMaster] getName]
     if {![regexp {^(BUF|INV|CKINV|HB)} $driver_master]} {
-      set fault "[$current getName] is driven by [$driver getName] ($driver_master), not a clock buffer or inverter"
+      set fault "[$current getName] is driven by [$driver getName] ($driver_master), not a buffer or inverter"
       break
     }
     set inputs [lmap iterm [$driver getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
@@ -234,7 +236,7 @@ proc clock_fault {net} {
       break
     }
   }
-  set clock_verdict($net) $fault
+  set tree_verdict($net,$port) $fault
   return $fault
 }
 
@@ -252,7 +254,7 @@ proc check_scan {net pin} {
   }
   foreach iterm [$net getITerms] {
     set load_pin [[$iterm getMTerm] getName]
-    if {$load_pin in {SI SE}} {
+    if {$load_pin in {SI SE} && ![string match spare_* [[$iterm getInst] getName]]} {
       fail "$pin is on [$net getName], which reaches [[$iterm getInst] getName]/$load_pin"
     }
   }
@@ -306,11 +308,18 @@ proc check_group {group} {
       if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
-      if {$pin in {SI SE}} {
-        fail "$name/$pin is a scan pin"
+      set net [$iterm getNet]
+      if {$pin eq "SE"} {
+        if {$net eq "NULL"} {
+          fail "$name/SE is not connected"
+        } else {
+          set fault [tree_fault $net scan_en]
+          if {$fault ne ""} {
+            fail "$name/SE is on [$net getName], off the scan_en tree: $fault"
+          }
+        }
         continue
       }
-      set net [$iterm getNet]
       if {$net ne "NULL"} {
         check_scan $net $name/$pin
       }
@@ -322,7 +331,7 @@ proc check_group {group} {
         if {$net eq "NULL"} {
           fail "$name/$pin is not connected, so the flop is off the clock"
         } else {
-          set fault [clock_fault $net]
+          set fault [tree_fault $net core_clk]
           if {$fault ne ""} {
             fail "$name/$pin is on [$net getName], off the clock: $fault"
           }
