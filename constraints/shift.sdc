@@ -16,14 +16,14 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# Hold scan_en high, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# tester budget of 3 ns on every synchronous port
+# Tester budget of 3 ns on every synchronous port. scan_en is left free, so it is
+# timed from this budget into every scan select and clock gate test enable, with
+# the shift paths (scan_en high) and the capture paths (scan_en low) both timed
+# at the shift period. Functional mode holds it low.
 set outside [at_mean_arrival core_clk]
 set tester_inputs [get_ports -filter "direction == input" {cmd_* res_* m_axi_* scan_*}]
 set tester_outputs [all_outputs]

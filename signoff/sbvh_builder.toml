@@ -41,6 +41,14 @@ from = ["rst_n", "por_n"]
 modes = ["func"]
 reason = "rst_n and por_n are asynchronous at the pins and each enters a two-flop synchronizer"
 
+# Shift mode leaves scan_en free, so the resets reach the same synchronizers
+# through the scan flops' data inputs there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "por_n"]
+modes = ["shift"]
+reason = "in shift mode with scan_en free, rst_n and por_n reach their two-flop synchronizers as in functional mode, and the scan paths are taken at scan_en 0"
+
 
 # Fixed AXI fields. The interface specification, section AXI use: every read
 # has ID 0 and every write ID 0, and every burst is INCR with 32-byte beats,
