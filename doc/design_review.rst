@@ -287,11 +287,12 @@ G1 to G6 are its findings.
        mode, because functional mode holds it at 0 and shift mode at 1. A
        gate whose ``SE`` is still high passes the capture edge.
      - low
-     - ``scan_en`` must be settled at every gate's ``SE`` before the capture
-       edge, and the tester gives at least one shift-clock period (10 ns)
-       between the last shift edge and the capture edge.
-     - not timed; stated in the specification (Scan) and the integration
-       notes
+     - Release 1.3: shift mode leaves ``scan_en`` free and times it from
+       the tester's 3 ns budget into every ``SE`` pin at the shift period,
+       setup at SS and hold at FF (row S2 below). Until then the tester
+       gave 10 ns between the last shift edge and the capture edge.
+     - sign-off slack in mode ``shift``; ``make scan-enable-report``
+       (runs 029 and 030)
    * - G5
      - The reason given for enable hold, a gate clock at or before that of
        the launching registers, does not hold for ``res_ready``, which is
@@ -461,3 +462,128 @@ beats at E0 to E2; a result beat with ``res_ready`` 0 (withdrawn after E2);
 ``por_n`` alone; AR or AW bursts first presented at E0 to E2, which are
 counted in the drain; a reset taken again during the drain; and the first
 command and the first AXI transaction after each reset.
+
+Review of release 1.2: readiness for late changes
+-------------------------------------------------
+
+Release 1.2 was read for what the next base layout needs: whether a late
+fix can be made in metal alone, and whether every transition of the test
+controls is timed. Rows S1 and S2 are its findings, numbered in that review
+and distinct from the plan review's rows S1 to S5 above. The plan that
+answers them (the specification's Spare cells and Scan sections and the
+shift mode's constraints) was then reviewed on its own, against the
+requirements, by working cases through it. Rows T1 to T7 are that review's
+findings, each fixed before the release 1.3 layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The routed layout holds no spare cells. ECO 1 needed an inverter and
+       an AND gate per register, placed in free sites, so every mask
+       changed. After a tape-out the same fix would need a new mask set.
+     - medium
+     - Groups of spare gates and flops, inputs tied and outputs open, on a
+       lattice over the standard-cell area and in the macro channels,
+       every standard cell within 40 um of a spare of each kind, kept
+       through repair (specification, Spare cells).
+     - ``make spare-check`` on the final layout, and its bad input with one
+       region's spares removed (runs 028 and 030)
+   * - S2
+     - Design review G4: shift mode holds ``scan_en`` at 1 and functional
+       mode at 0, so its fall before the capture edge, into about 40,000
+       scan selects and every clock gate's test enable, is timed in
+       neither mode.
+     - medium
+     - Shift mode leaves ``scan_en`` free and times it from the tester's
+       budget of 3 ns into every ``SE`` pin at 10 ns, setup at SS and hold
+       at FF, with the capture paths timed at that period too.
+     - sign-off slack in mode ``shift``; ``make scan-enable-report``
+       (runs 029 and 030)
+   * - T1
+     - With ``scan_en`` free in shift mode, sign-off's crossing search takes
+       the scan paths at ``scan_en`` 0, so ``rst_n`` and ``por_n`` reach
+       the synchronizers' first stages in shift mode too. The reset entry
+       named mode ``func`` only, and the crossing check failed in mode
+       ``shift`` with two unlisted crossings.
+     - medium
+     - A reset crossing entry for mode ``shift``, with its reason.
+     - sign-off crossings in both modes (runs 028 and 030)
+   * - T2
+     - A spare flop that a fix uses is a register outside every scan
+       chain. An ECO that adds one state bit to ``cmd_if`` would leave
+       39,255 functional flops with 39,254 on chains, against full scan,
+       and no check would report it.
+     - medium
+     - The spare flops are SDFH scan flops on no chain, with ``SE`` on the
+       ``scan_en`` tree and ``SI`` tied low, so that the fix can splice
+       the flop into its strip's chain in the same metal change. The
+       scan checks count them apart from the chained flops.
+     - spare-cell check (SE on the ``scan_en`` tree, SI tied);
+       floorplan and scan checks (run 030)
+   * - T3
+     - The wire figure was wrong: 80 um of M3 is 2.9 kohm, not 1.5 kohm.
+       A spare AND2x2 30 um from its register adds about 55 ps at SS, and
+       one at 40 um about 67 to 84 ps (estimates from the SS tables). Of
+       release 1.1's 39,254 register endpoints, 1,230 have less than 60 ps
+       of setup slack at SS.
+     - low
+     - The specification gives the figure and the added delay, and says
+       that a tighter path needs a nearer spare or a base-layer change.
+     - the specification (Spare cells)
+   * - T4
+     - The reason given for the lattice pitch was wrong. A site moves to
+       its nearest row point by up to ``p / 2`` (13.7 um seen), not by one
+       sampling step, so the lattice alone does not hold the radius.
+     - low
+     - The specification says that the channel fill (step 3) holds the
+       radius at every row point and the lattice sets the base pattern.
+     - spare-cell check's distances (runs 028 and 030)
+   * - T5
+     - The integration notes and row G4 still asked the tester for 10 ns
+       before capture because the fall of ``scan_en`` was untimed.
+     - low
+     - Both now give the timed budget: ``scan_en`` changes 0 to 3 ns after
+       a shift edge.
+     - the integration notes (Scan), row G4
+   * - T6
+     - The flow does not time ``scan_en``: its constraints give the port no
+       input delay, so repair resizes the tree for slew and load without
+       seeing its hold. In release 1.1, 577 of 810 cluster buffers had
+       become BUFx12f and repair had added 18 buffers near the root. The
+       hold margin at the ``SE`` pins (+59.6 ps at FF) was seen only by
+       sign-off.
+     - low
+     - The tree is recorded as the flow leaves it (buffers by cell and
+       level, insertion spread), and its slack is judged by sign-off in
+       mode ``shift``.
+     - ``make scan-enable-report`` (runs 029 and 030)
+   * - T7
+     - CI did not run the spare-cell check. A draft of the spare script
+       left all 90 spare flops' clock pins open, and the CI checks would
+       have passed that layout.
+     - low
+     - CI runs ``make spare-check`` on the final layout of its flow.
+     - ``make ci``
+
+The review of the plan also worked these cases and found no fault: a fix
+in the densest logic (the worst register-to-spare distance in the north
+half was 30.6 um, on registers with 251 and 255 ps of slack) and deep in a
+channel (a spare within 22.9 um in the same channel); routes over the
+macros, which obstruct M1 to M4 only, with no cell whose nearest spare
+needs a route across a macro; ``scan_en`` hold at FF from a tester input at
+0 ns (+59.6 ps at the flops' ``SE`` pins and +150.2 ps at the gates' on
+release 1.1's layout); ``scan_en`` setup at SS (+5,946 ps); the capture
+paths at 10 ns with the gates' ``ENA`` timed (+64.5 ps hold), and no
+exception that hides a real capture path; the resets bounded at 900 ps in
+shift mode; the spare flops' clock balance against the registers (mean
+arrivals 180.5 ps ungated and 184.8 ps gated); the tie-low cell's fanout
+(21 inputs and 15.8 fF with plain spare flops, 23 with the scan flops' ``SI``, and no limit in its Liberty view or the constraints); the
+spares' legal placement within 3.1 um of their sites; and ECO 1 replayed on
+the plan, whose two registers find groups 22.4 and 11.9 um away.

@@ -102,10 +102,9 @@ Nothing of this shows at the pins. The timing models and the insertion
 delay above already hold the gates. Two rules reach the chip:
 
 * ``scan_en`` opens every gate through its ``SE`` pin, so that shift clocks
-  every flop and every macro. Neither mode times the fall of ``scan_en``
-  before the capture edge, so the tester must leave at least one shift-clock
-  period (10 ns) between the last shift edge and the capture edge, and the
-  chip's ``scan_en`` tree must settle within it.
+  every flop and every macro. Mode ``shift`` times it like any input with
+  the tester's budget (Scan below), so its fall before the capture edge is
+  timed.
 * An idle copy (clock running, no node in flight) keeps its macros' and most
   registers' clocks stopped, so gating ``core_clk`` at the chip saves less
   than it did in release 1.0 (Power below).
@@ -269,11 +268,45 @@ Full scan runs in 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of
 scan flops have only an inverted output. ``scan_en`` drives every scan
 flop's SE pin and every clock gate's SE pin through a buffer tree, and must
 be 0 in mode ``func``. In mode ``shift`` the clock runs at 10 ns and every
-port has a tester budget of 3 ns. The port registers are scan flops too, so
+port has a tester budget of 3 ns, ``scan_en`` included. The tester must
+change ``scan_en`` between 0 and 3 ns after a shift edge, as any other
+input. Its rise then reaches every ``SE`` pin before the next edge, which
+is the first to shift, and its fall reaches them before the next edge,
+which is the first to capture. Sign-off times both at SS for setup and at
+FF for hold, with the capture paths at the shift period. The 10 ns between
+the last shift edge and the capture edge that release 1.2 asked for is no
+longer a separate rule: it is the shift period itself. The chip's own
+``scan_en`` tree to the four copies must deliver the pin within that 3 ns
+budget and no earlier than the clock edge. The port registers are scan flops too, so
 the AXI, command and result outputs toggle while the chains shift, and the
 chip must keep the crossbar and the scheduler from taking them as
 transfers. The project's scan check shifts a pattern through every chain of
 the final netlist.
+
+Spare cells
+-----------
+
+The layout holds 45 groups of spare cells for metal-only changes, spread
+over the standard-cell area on a staggered lattice of about 30 by 62 um,
+with groups added in the macro channels. Every standard cell lies within
+40 um, Manhattan, of a spare of each kind. Each group holds two INVx2, two
+AND2x2, a NAND2x1, a NOR2x1, an AO22x1, an AOI22x1, a BUFx8, two SDFHx1
+flops and a TIELOx1. The cells are named ``spare_gNN_KIND`` with a number
+(``spare_g07_and1``), and the tie net ``spare_gNN_tie_lo``. Every input is
+on the group's tie net but the flops' ``CLK``, which is on the clock tree,
+and their ``SE``, which is on the ``scan_en`` tree. Every output is open.
+
+A metal-only change uses them as follows. Find the nearest group of the
+kind you need (``make spare-check`` prints every group's centre), take its
+inputs off the tie net and onto the signals of the fix, connect its output,
+and route only the touched nets again in a scripted stage on the final
+database. A flop that a fix uses is already clocked and balanced. To keep
+full scan, splice it into a nearby chain of 2,453 flops, so that the chains
+stay balanced within one flop: connect the previous flop's ``QN`` to its
+``SI`` and its ``QN`` to the next flop's ``SI``, and give the tester the
+chain's new length. The gates and the
+tie cells are kept from every repair step. Nothing of this shows at the
+pins, and the spares draw only their leakage and the flops' clock power.
 
 SRAM macros
 -----------

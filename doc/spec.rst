@@ -686,6 +686,85 @@ floorplan check fails when the placed die or core differs from them. The
 floorplan step reports the starting utilization that the synthesized area
 reaches in the frozen core.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare gates and flops are spread over the standard-cell area, so
+that a late fix of the control logic can be made in metal alone. A group
+holds the cells below. ECO 1 needed an inverter and an AND gate for each of
+two registers, so a group holds two of each, and the other gates cover the
+two-input functions, a multiplexer and a long wire.
+
+============= ===== ===========================================================
+Cell          Count Use in a fix
+============= ===== ===========================================================
+INVx2         2     inverted select, reset or enable
+AND2x2        2     gated next state or enable
+NAND2x1       1     two-input function, with the inverters
+NOR2x1        1     two-input function, with the inverters
+AO22x1        1     2:1 multiplexer (with one inverter on the select), AND-OR
+AOI22x1       1     inverting multiplexer or AND-OR
+BUFx8         1     a long wire or a new high fanout
+SDFHx1        2     a new state bit or pipeline stage
+TIELOx1       1     ties every input of the group low
+============= ===== ===========================================================
+
+A group is 12 cells and 1.69 um2. Its leakage is 9.6 nW at TT and 94 nW at
+SS, from the LVT Liberty views averaged over the input states. The flops
+take ``core_clk`` and join the clock tree, so that a fix that needs a
+register changes no clock wiring and gets a clock that is balanced with the
+registers around it. They are scan flops like every other register, with
+``SE`` on the ``scan_en`` tree, and join no chain. A fix that uses one
+keeps full scan by splicing it into a chain in metal as well: the previous
+flop's ``QN`` to its ``SI`` and its ``QN`` to the next flop's ``SI``. Every
+other input is on the group's tie-low net, so the spares do not switch, and
+every output is left open. The gates and the tie cell are kept from every repair step
+(dont_touch). The flops are not, because the tree builder stops on a flop
+that is, and no repair step touches them since they start and end no timed
+path. Cells are named ``spare_gNN_KIND`` with a number (``spare_g07_and1``),
+and the tie net ``spare_gNN_tie_lo``, so that an ECO script and a frozen
+check's exception can match them.
+
+Any standard cell must lie within 40 um, Manhattan, of a spare of each kind.
+40 um keeps the new wires of a fix short: a gate 40 um away adds at most
+80 um of wire to the path, about 12 fF and 2.9 kohm on M3 (0.154 fF and
+36.3 ohm per um). From the SS Liberty tables and that wire, a spare AND2x2
+at 30 um adds about 55 ps to a path and one at 40 um about 67 to 84 ps
+(estimates without derates). A path with less slack than that, such as
+many in the write engine, the SAH evaluator and the partition unit at SS,
+needs a nearer spare or a base-layer change. The groups are placed after global placement, from that placement's
+rows and macros, by ``flow/spare_cells.tcl``:
+
+1. Sample the rows every 2 um, across and along, outside the macros and
+   their halos. These row points include the macro channels, which hold the
+   macros' read registers, clock gates and repair buffers.
+2. Lay a staggered lattice over the core from edge to edge: rows of groups
+   at most ``p`` apart, each row's groups at most ``2p`` apart and every
+   other row shifted by half of that. Every point of the plane is then
+   within ``p`` of a lattice site, Manhattan. Each site moves to the nearest
+   row point, and a site with no row point within ``p / 2`` (inside a macro)
+   is dropped.
+3. Add a group for each row point that is still more than ``r`` from every
+   group, south to north, half a radius north-east of that point, where the
+   channels need it.
+
+``r`` is 34 um (``SPARE_RADIUS``), and ``p`` is 32 um, one sampling step
+less. A site can move by up to ``p / 2`` to its row point, so the lattice
+alone does not hold every row point within ``r``. Step 3 does, and the
+lattice only sets the base pattern that keeps step 3's additions few. The
+6 um left of the bound cover the spread of a group's own cells (placed
+within 1.5 um and two rows of its site) and their legalization. On the core of 312.444 x 206.82 um the lattice has
+seven row spacings of 29.5 um and five column spacings of 62.5 um. Placed on
+release 1.1's global placement, it gives 45 groups, 40 from the lattice and 5
+for the channels, which is 540 cells, 76 um2 (0.26% of the standard-cell
+area) and 0.4 uW of leakage at TT. The flops' clock pins add their share of
+the clock power, which the power check counts.
+
+The project's spare-cell check (``make spare-check``) reads the final layout
+and prints the groups, the cells by kind, each spare's connections, the
+largest distance from any standard cell to the nearest spare of each kind
+against the 40 um bound, and the spares' share of the standard-cell area.
+
 Clocking and reset
 ------------------
 
@@ -960,12 +1039,27 @@ in every cycle. In capture (``scan_en`` 0) each gate follows its functional
 enable. In shift the macros may also be written, as in release 1.0, since
 their chip and write enables come from scan flops.
 
-``scan_en`` must have settled at every gate's ``SE`` pin before the capture
-edge. A gate that still sees ``SE`` high passes that edge whatever its
-enable, and neither mode times the fall, because functional mode holds
-``scan_en`` at 0 and shift mode holds it at 1. The tester therefore gives at
-least one shift-clock period (10 ns) between the last shift edge and the
-capture edge.
+``scan_en`` must have settled at every flop's and every gate's ``SE`` pin
+before the next clock edge. A gate that still sees ``SE`` high at the
+capture edge passes that edge whatever its enable, and a flop still in
+shift takes its neighbour's value. Shift mode therefore times ``scan_en``
+as a data input. It comes from the tester within 3 ns of the mean register
+clock edge (at least 0 ns, at most 3 ns), and it must reach every ``SE`` pin
+with setup before the next edge at the 10 ns shift period at SS, and with
+hold after the same edge at FF. One check covers its rise, which starts a
+shift, and its fall, which ends it before capture. With ``scan_en`` free,
+shift mode also times the capture paths (``scan_en`` low) at the shift
+period. Functional mode holds ``scan_en`` at 0 and times the same paths at
+900 ps.
+
+``scan_en`` enters at its south pin through a port buffer, which drives one
+strip buffer (BUFx12f) for each of 16 strips of the die, west to east. Each
+strip buffer drives cluster buffers (BUFx4) of at most 48 ``SE`` pins each,
+stacked south to north, and every buffer stands at the middle of its loads.
+The flow builds the tree by location after global placement
+(``flow/scan_enable_tree.tcl``), because timing-driven placement removes
+the buffers of a tree built before it. The tester changes ``scan_en`` between 0 and 3 ns after a shift edge, and
+the next edge, one shift period later, is the first to capture.
 
 Power
 -----
