@@ -180,7 +180,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen SBVH_PICTURE_LEFS="$(PICTURE_LEFS)" \
 # Fewer colours keep each picture small enough to commit.
 shrink_picture = magick $(1) -colors 48 $(1)
 
-pictures: $(REPO)/doc/layout.png $(REPO)/doc/congestion.png
+pictures: $(REPO)/doc/layout.png $(REPO)/doc/spares.png $(REPO)/doc/congestion.png
 
 draw_congestion = SBVH_PICTURE=congestion SBVH_PICTURE_DEF=$(RESULTS)/5_1_grt.def \
   SBVH_PICTURE_FILE=$(REPO)/doc/congestion.png $(PICTURE_RUN) > $(REPORTS)/congestion_picture.log 2>&1 \
@@ -188,6 +188,11 @@ draw_congestion = SBVH_PICTURE=congestion SBVH_PICTURE_DEF=$(RESULTS)/5_1_grt.de
 
 $(REPO)/doc/layout.png: $(FINAL_DIR)/final.def $(REPO)/flow/picture.tcl
 	SBVH_PICTURE=layout SBVH_PICTURE_DEF=$< SBVH_PICTURE_FILE=$@ $(PICTURE_RUN) > $(REPORTS)/layout_picture.log 2>&1
+	$(call shrink_picture,$@)
+	ls -l $@
+
+$(REPO)/doc/spares.png: $(FINAL_DIR)/final.def $(REPO)/flow/picture.tcl
+	SBVH_PICTURE=spares SBVH_PICTURE_DEF=$< SBVH_PICTURE_FILE=$@ $(PICTURE_RUN) > $(REPORTS)/spares_picture.log 2>&1
 	$(call shrink_picture,$@)
 	ls -l $@
 

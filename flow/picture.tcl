@@ -1,7 +1,8 @@
 # Layout and congestion pictures
 
-# SBVH_PICTURE is layout (the final layout) or congestion (the global routes'
-# use of the tracks). The layout tool draws no pictures, so this runs in
+# SBVH_PICTURE is layout (the final layout), spares (the placement with the
+# spare cell groups marked) or congestion (the global routes' use of the
+# tracks). The layout tool draws no pictures, so this runs in
 # OpenROAD from a DEF, with its own global route for the congestion map, set up
 # as the flow's.
 foreach lef $::env(SBVH_PICTURE_LEFS) {
@@ -29,6 +30,15 @@ if {$::env(SBVH_PICTURE) eq "congestion"} {
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
+  }
+} elseif {$::env(SBVH_PICTURE) eq "spares"} {
+  set view {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Detailed view" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    select -type Inst -name spare_g* -highlight 0
   }
 } else {
   set view {
