@@ -7,24 +7,18 @@ crossbar. It is hardened once and placed four times, once in each build
 engine. This page gives you what you need to place, connect, power and time
 the four copies at the chip level from the views, without the RTL. The
 ports and their behaviour are in the interface specification (Interface of
-sbvh_builder). The reset sequence below is release 1.2's. The other figures
-come from run 023, ``make signoff`` on a clean checkout of release 1.1 (the
-README names the commit), after which the release sign-off (run 024) passed
-on the same build. Release 1.2 is release 1.1 with ECO 1, which adds four
-cells, and its sign-off run (run 026) gave the same figures for slack,
-power, IR drop, clock arrival and skew and the views check's port slacks,
-but for the reference register's arrival at FF, 184.5 to 214.8 ps in run
-026.
+sbvh_builder). The figures come from run 030, ``make signoff`` on a clean
+checkout of release 1.3 (the README names the commit), after which the
+release sign-off (run 031) passed on the same build. Release 1.3 has
+release 1.2's function and ports, on a new layout with spare cells and the
+scan enable timed in shift mode.
 
 Views
 -----
 
-From release 1.2 the views are those of the ECO's layout: ``make signoff``
-rebuilds release 1.1's layout, applies ECO 1 to it and writes the views
-under ``build/eco1/views`` (``make eco1-views`` alone, after ``make
-ci-flow eco1-final``). Nothing under ``build/`` is committed, so you rebuild
-them from the release commit. ``make views`` still writes release 1.1's
-views under ``build/views`` from the layout without the ECO.
+``make signoff`` writes the views under ``build/views`` (``make views``
+alone, after ``make ci-flow``). Nothing under ``build/`` is committed, so
+you rebuild them from the release commit.
 
 =============================== ============================================
 File                            Content
@@ -68,26 +62,27 @@ block's tree is built from the pin, and every port budget counts from the
 mean clock arrival at the registers, represented by one reference register.
 
 ==================================== ================ ================
-Figure, run 023                      SS               FF
+Figure, run 030                      SS               FF
 ==================================== ================ ================
-register insertion delay, min to max 326.3 to 362.2   192.9 to 216.7
+register insertion delay, min to max 330.1 to 382.5   193.8 to 222.0
                                      ps               ps
-mean register insertion delay        344.9 ps         204.6 ps
-reference register, early to late    306.8 to 363.2   184.4 to 214.9
+mean register insertion delay        357.0 ps         208.6 ps
+reference register, early to late    321.3 to 373.8   188.8 to 219.2
                                      ps               ps
-register skew                        35.8 ps          23.7 ps
-port registers against the mean      -16.9 to +11.4   -9.3 to +7.2 ps
+register skew                        52.4 ps          28.2 ps
+port registers against the mean      -16.9 to +13.6   -10.3 to +5.0 ps
                                      ps
-macro clock pins against the mean    153.2 ps earlier 88.3 ps earlier
+macro clock pins against the mean    145.8 ps earlier 83.6 ps earlier
 ==================================== ================ ================
 
-Sign-off gives 33.5 ps of clock skew and 15.2 ps of port register offset in
-the same run (release 1.0: 30.3 ps and 10.0 ps). The macro clock pins are
+Sign-off gives 49.0 ps of clock skew and 25.1 ps of port register offset in
+the same run (release 1.2: 33.5 ps and 15.2 ps). The registers include the
+90 spare flops, which hang on the same tree. The macro clock pins are
 the outputs of the macros' clock gates, and their arrival is inside the
 block. The chip's tree has to deliver ``core_clk`` to the pin and
 clock the chip's registers on these ports at the block's mean register
-arrival, which sign-off puts at 335.7 ps after the clock source at SS and
-200.9 ps at FF. A tree builder that reads the clock tree path arcs does
+arrival, which sign-off puts at 350.4 ps after the clock source at SS and
+206.5 ps at FF. A tree builder that reads the clock tree path arcs does
 this when it treats the pin as a sink with that insertion delay. Every
 budget below assumes it.
 
@@ -169,22 +164,23 @@ views-check``).
 Ports             Input      Output     Setup at SS, Setup at SS, Hold at FF,  Hold at FF,
                   delay      delay      sign-off     model        sign-off     model
 ================= ========== ========== ============ ============ ============ ============
-AXI inputs        585 ps                26.7 ps      23.1 ps      9.3 ps       8.9 ps
-AXI outputs                  585 ps     103.0 ps     72.4 ps      40.1 ps      23.9 ps
-command, result              405 ps     320.5 ps     284.4 ps     39.9 ps      23.4 ps
+AXI inputs        585 ps                9.7 ps       8.9 ps       7.3 ps       6.5 ps
+AXI outputs                  585 ps     94.0 ps      70.6 ps      43.0 ps      25.3 ps
+command, result              405 ps     296.6 ps     265.7 ps     39.1 ps      21.7 ps
 outputs
-command, result   360 ps                110.9 ps     107.3 ps     7.6 ps       6.5 ps
+command, result   360 ps                144.8 ps     140.4 ps     13.9 ps      11.8 ps
 inputs
 ================= ========== ========== ============ ============ ============ ============
 
-The AXI write-ready input is the tightest port for setup, and the command
-and result inputs for hold at FF. The models agree with the
-flat timing on inputs to within 5.1 ps. On outputs they read 12 to 42 ps
-less slack, because sign-off credits each output path with the part of the
+The AXI address-write ready input is the tightest port for setup, and the
+AXI read data inputs for hold at FF. The models agree with the flat timing
+on inputs to within 6.7 ps. On outputs they read 11.7 to 39.7 ps less
+slack, because sign-off credits each output path with the part of the
 tree that its register shares with the reference register, and a chip
 register shares none of it. Use the models' figures. In mode ``shift``
-every port has a tester budget of 3 ns, and sign-off's worst slack over all
-paths is 810.7 ps for setup at SS and 5.1 ps for hold at FF.
+every port has a tester budget of 3 ns, ``scan_en`` included, and
+sign-off's worst slack over all paths is 799.9 ps for setup at SS (the
+bound on the reset wires) and 4.4 ps for hold at FF.
 
 Pins and keep-outs
 ------------------
@@ -220,18 +216,18 @@ straps and M5 pins at 316.764 um less their x, so check those against the
 chip's strap pitch and M5 tracks before you mirror a copy.
 
 ========================================= ============ =============
-Figure, run 023, TT and 0.7 V              Per copy     Four copies
+Figure, run 030, TT and 0.7 V              Per copy     Four copies
 ========================================= ============ =============
-power at the workload (goal 90 mW a copy) 72.9 mW      291.6 mW
-macros: Liberty power and 2 mW a macro    37.8 mW      151.3 mW
-sequential                                14.5 mW      57.9 mW
-clock tree and clock gates                7.7 mW       30.8 mW
-combinational                             12.9 mW      51.6 mW
-of all cells: leakage                     2.0 mW       8.0 mW
-idle copy, estimate: cells                10.5 mW      42.0 mW
-idle copy, estimate: with 2 mW a macro    34.5 mW      138.0 mW
-static IR drop, block's own               5.6 mV       in each copy
-IR drop, share of 0.7 V (limit 2.5%)      0.80%        in each copy
+power at the workload (goal 90 mW a copy) 73.5 mW      294.0 mW
+macros: Liberty power and 2 mW a macro    37.8 mW      151.2 mW
+sequential                                14.7 mW      58.8 mW
+clock tree and clock gates                8.6 mW       34.5 mW
+combinational                             12.4 mW      49.4 mW
+of all cells: leakage                     1.9 mW       7.7 mW
+idle copy, release 1.1 estimate: cells    10.5 mW      42.0 mW
+idle, same estimate, with 2 mW a macro    34.5 mW      138.0 mW
+static IR drop, block's own               6.2 mV       in each copy
+IR drop, share of 0.7 V (limit 2.5%)      0.88%        in each copy
 ========================================= ============ =============
 
 Release 1.0 drew 111.8 mW per copy (447 mW for four) with an IR drop of
@@ -325,8 +321,9 @@ all), plus the routing channels north and west of each copy. The chip's
 floorplan must put each copy's origin on the chip's M9 strap pitch of
 21.6 um and its pins on the chip's M4 and M5 tracks. The chip's grid must bring M9 straps of both nets over each copy at
 the block's strap positions, leave M8 over the block to the block's own
-straps, and keep its own drop so that the sum with the block's 0.80% (5.6 mV at TT and
-0.7 V) stays within the chip's budget. Each copy draws about 73 mW at the
-workload (292 mW for four) and about 11 mW in its cells when idle, and
-the chip's clock tree must balance four ``core_clk`` pins as sinks of
-about 336 ps (SS) insertion delay against the registers that talk to them.
+straps, and keep its own drop so that the sum with the block's 0.88% (6.2 mV at TT and
+0.7 V) stays within the chip's budget. Each copy draws about 74 mW at the
+workload (294 mW for four) and, by release 1.1's estimate, about 11 mW in
+its cells when idle, and the chip's clock tree must balance four
+``core_clk`` pins as sinks of about 350 ps (SS) insertion delay against the
+registers that talk to them.

@@ -1,5 +1,5 @@
 028 Spare cells on the new base layout
-=====================================
+======================================
 
 Run 028 builds the new base layout twice from the same RTL (release 1.2's,
 now in ``rtl/``): once without spare cells, to have figures to compare

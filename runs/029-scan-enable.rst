@@ -1,5 +1,5 @@
 029 The scan enable timed in shift mode
-======================================
+=======================================
 
 Up to release 1.2, shift mode held ``scan_en`` at 1 by case analysis and
 functional mode at 0, so no path from ``scan_en`` was timed in either mode
