@@ -1016,10 +1016,10 @@ Reset). The command and result interfaces also take the synchronized reset
 itself (``port_rst``), one edge ahead of their unit reset flop, and clear
 ``cmd_ready`` and ``res_valid`` with it. The ports therefore close at E2,
 the edge before the units are cleared at E3, and no beat transfers at an
-edge that clears the logic behind its port. Release 1.2 adds this as ECO 1
-on release 1.1's layout. A reset reaches every register that has a reset value, gated or
-not, because the unit and register gates open for it. The macros have no
-reset.
+edge that clears the logic behind its port. Release 1.2 added this as
+ECO 1 on release 1.1's layout, and from release 1.3 it is in the RTL. A
+reset reaches every register that has a reset value, gated or not, because
+the unit and register gates open for it. The macros have no reset.
 
 Scan
 ~~~~
