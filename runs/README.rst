@@ -8,8 +8,10 @@ that stopped before a stage are left blank.
 
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
 wrote it in run 016, run 017 rewrote it unchanged, run 023 rewrote it for
-release 1.1, and run 026 added the rows of ECO 1's configuration
-(``sbvh_builder_eco1``) for release 1.2.
+release 1.1, run 026 added the rows of ECO 1's configuration
+(``sbvh_builder_eco1``) for release 1.2, and run 030 rewrote the rows of
+``sbvh_builder`` for release 1.3. The ECO's rows are run 026's, as that run
+wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,34 @@ release 1.1, and run 026 added the rows of ECO 1's configuration
      -
      - DRC deck 0 on 141 windows
      - as run 026
+   * - 028
+     - new base layout from release 1.2's RTL, without and with spare
+       cells, through the final report; sign-off slack, electrical, power,
+       crossings, clocks and constraints on the pair
+     - 2178561, 4b986d1
+     - +21.5, with spares +6.5 (sign-off +26.2 without)
+     - 0
+     - +5.8, with spares +6.1
+     - 0
+     - 0 (router)
+     - 183,357 and 184,345 placed; spares 540 cells, 76.1 um2
+   * - 029
+     - ``scan_en`` timed in shift mode, release 1.2's layout and the new
+       one (``make scan-enable-report``)
+     - 53ea8f6
+     - ``scan_en`` setup +6,019 (SS)
+     -
+     - ``scan_en`` hold +64.0 (FF)
+     -
+     -
+     - 829 tree buffers, 11 levels, spread 606 ps at SS
+   * - 030
+     - ``make signoff`` from a clean checkout of release 1.3: SIGNOFF PASS;
+       the project's checks
+     - 51bf758
+     - +6.5 (sign-off +9.7)
+     - 0
+     - +6.1 (sign-off +4.4)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - 184,345 placed; 29,425 cells area; 73.50 mW
