@@ -718,8 +718,8 @@ registers around it. They are scan flops like every other register, with
 keeps full scan by splicing it into a chain in metal as well: the previous
 flop's ``QN`` to its ``SI`` and its ``QN`` to the next flop's ``SI``. Every
 other input is on the group's tie-low net, so the spares do not switch, and
-every output is left open. The gates and the tie cell are kept from every repair step
-(dont_touch). The flops are not, because the tree builder stops on a flop
+every output is left open. The gates and the tie cell are kept from every
+repair step (dont_touch). The flops are not, because the tree builder stops on a flop
 that is, and no repair step touches them since they start and end no timed
 path. Cells are named ``spare_gNN_KIND`` with a number (``spare_g07_and1``),
 and the tie net ``spare_gNN_tie_lo``, so that an ECO script and a frozen
@@ -732,8 +732,9 @@ Any standard cell must lie within 40 um, Manhattan, of a spare of each kind.
 at 30 um adds about 55 ps to a path and one at 40 um about 67 to 84 ps
 (estimates without derates). A path with less slack than that, such as
 many in the write engine, the SAH evaluator and the partition unit at SS,
-needs a nearer spare or a base-layer change. The groups are placed after global placement, from that placement's
-rows and macros, by ``flow/spare_cells.tcl``:
+needs a nearer spare or a base-layer change. The groups are placed after
+global placement, from that placement's rows and macros, by
+``flow/spare_cells.tcl``:
 
 1. Sample the rows every 2 um, across and along, outside the macros and
    their halos. These row points include the macro channels, which hold the
@@ -753,12 +754,14 @@ less. A site can move by up to ``p / 2`` to its row point, so the lattice
 alone does not hold every row point within ``r``. Step 3 does, and the
 lattice only sets the base pattern that keeps step 3's additions few. The
 6 um left of the bound cover the spread of a group's own cells (placed
-within 1.5 um and two rows of its site) and their legalization. On the core of 312.444 x 206.82 um the lattice has
-seven row spacings of 29.5 um and five column spacings of 62.5 um. Placed on
-release 1.1's global placement, it gives 45 groups, 40 from the lattice and 5
-for the channels, which is 540 cells, 76 um2 (0.26% of the standard-cell
-area) and 0.4 uW of leakage at TT. The flops' clock pins add their share of
-the clock power, which the power check counts.
+within 1.5 um and two rows of its site) and their legalization. On the core
+of 312.444 x 206.82 um the lattice has seven row spacings of 29.5 um and
+five column spacings of 62.5 um. On release 1.3's global placement (run
+030) it gives 45 groups, 40 from the lattice and 5 for the channels, which
+is 540 cells, 76.1 um2 (0.26% of the standard-cell area) and 0.4 uW of
+leakage at TT, and the final layout has every standard cell within 33.0 um
+of a spare of each kind. The flops' clock pins add their share of the clock
+power, which the power check counts.
 
 The project's spare-cell check (``make spare-check``) reads the final layout
 and prints the groups, the cells by kind, each spare's connections, the
