@@ -85,7 +85,9 @@ synchronizer's first stage that feeds a chain neighbour's ``SI`` is not
 judged. In the netlist, ``u_por_sync.meta`` feeds ``u_rst_sync.q``'s
 ``SI`` and ``u_rst_sync.meta`` feeds ``u_setup.scaled_s1[146]``'s ``SI``,
 neither at a chain's end. The stitching keeps every chain from ending on a
-first stage, as before.
+first stage, as before: in run 030's scan trace the last flop of each of
+the 16 chains is a data register of ``fetch``, ``bin_file`` or
+``sah_eval``, and none is a stage of ``u_por_sync`` or ``u_rst_sync``.
 
 The tree as the flow leaves it
 ------------------------------
