@@ -8,8 +8,9 @@ engine. This page gives you what you need to place, connect, power and time
 the four copies at the chip level from the views, without the RTL. The
 ports and their behaviour are in the interface specification (Interface of
 sbvh_builder). The figures come from run 030, ``make signoff`` on a clean
-checkout of release 1.3 (the README names the commit), after which the
-release sign-off (run 031) passed on the same build. Release 1.3 has
+checkout of release 1.3 (the README names the commit). Run 032 rebuilt the
+same layout byte for byte on a new machine, and the release sign-off (run
+033) passed on its build. Release 1.3 has
 release 1.2's function and ports, on a new layout with spare cells and the
 scan enable timed in shift mode.
 

@@ -6,7 +6,10 @@ beside the locked files so that the lock was checked. It rebuilt the block
 from the RTL to GDS and every hand-off view, ran the whole sign-off
 configuration (``signoff/sbvh_builder.toml``) with ``--record`` at 8 cores,
 and then ``make checks``. It took 1 hour 43 minutes and ended with exit 0.
-Run 031 is ``make release`` on that build, with its own output folder.
+Run 031 was ``make release`` on that build; the machine was shut down
+before it ended, and the build went with it. Run 032 is ``make signoff``
+again, on a clean checkout of the same commit on a new machine, and run 033
+is ``make release`` on run 032's build. Their lines are at the end.
 
 The layout is run 028's with spares: the final DEF of the clean checkout
 was byte for byte the one that run 028 built in the project's own folder
@@ -136,3 +139,89 @@ Not run or not judged
 The scan enable report (``make scan-enable-report``) is not part of ``make
 checks``. Its figures in run 029 come from the same layout. The idle power
 estimate was not run again. No metal-only change was tried on the spares.
+
+Run 031, cut off
+----------------
+
+Run 031 was ``make release`` on run 030's build, from the same checkout
+moved to commit eeed957, which holds run 030's ``runs/signoff.csv``. Every
+check up to and including ``ir`` had passed when the machine was shut down
+during the routing check, more than an hour in. It gave no verdict, and the
+build, its log and its output folder were lost with the machine, so no
+figure is taken from it.
+
+Run 032, the build again
+------------------------
+
+Run 032 is ``make signoff`` on a clean checkout of commit 51bf758 on the new
+machine, beside the locked files, with the same command and 8 cores as run
+030. It took 1 hour 25 minutes, with a peak of 20.9 GB, and ended with exit
+0. The final DEF is run 030's byte for byte (sha256 fe65f782...), and the
+figures that ``--record`` wrote to ``runs/signoff.csv`` equal the committed
+ones of run 030, so the file was not changed. The sign-off ended::
+
+  PASS  equiv        6 of 6 items passed, 354 s
+  PASS  rtl          7 of 7 items passed, 1479 s
+          note: not a full proof: 124 of 120064 compare points rest on 20000 random cycles (u_sah_eval.count_q[100], u_sah_eval.count_q[101], u_sah_eval.count_q[102] and 121 more)
+  PASS  mutants      2 of 2 items passed, 1633 s
+  PASS  drc          3 of 3 items passed, 1761 s
+          note: the deck ran on 141 of the die's 704 windows; --seed draws others
+  PASS  slack        36 of 36 items passed, 1893 s
+  PASS  exceptions   3 of 3 items passed, 3740 s
+  PASS  ir           2 of 2 items passed, 3827 s
+  PASS  routing      6 of 6 items passed, 4564 s
+  figures: bench_bin_rate_pct=97.1 bench_part_rate_pct=98.7 bench_decision_latency_cycles=15 bench_part_rate_large_pct=98.5 bench_part_rate_large_spatial_pct=81.5 bench_part_rate_large_bound_pct=83.3 synth_cells=1.7143e+05 die_area_um2=66882 core_area_um2=64620 cell_area_um2=29425 wire_length_um=1.3131e+06 power_mw=73.503 period_ns=0.9 setup_slack_ns=0.00966 hold_slack_ns=0.004448 timed_endpoints=2.0294e+05 exceptions=7 excepted_endpoints=40 max_delays_ns=0.9
+  SIGNOFF PASS sbvh_builder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other checks' lines and notes are those of run 030 above, with the
+times of this machine. ``make checks`` then printed the same lines as in
+run 030: the reset and scan checks passed (39,254 scan flops on 16 chains,
+90 spare flops on none), SLVT 7.9%, register skew 52.4 ps and port register
+offset 16.9 ps in the layout report at SS, 45 groups and 540 spares with
+33.0 um at worst, the views check passed, and each check failed on its bad
+input.
+
+Run 033, the release sign-off
+-----------------------------
+
+Run 033 is ``make release`` on run 032's build, from the same checkout moved
+to commit abb1136, whose ``runs/signoff.csv`` is run 030's record.
+It took 1 hour 27 minutes, with a peak of 19.3 GB, and ended with exit 0.
+With ``--release`` the record check compared the run's figures with the
+committed ones, and nothing was open::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  size         2 of 2 items passed, 51 s
+  PASS  bench        15 of 15 items passed, 83 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 118 s
+  PASS  design       14 of 14 items passed, 136 s
+  PASS  grid         7 of 7 items passed, 217 s
+  PASS  coverage     3 of 3 items passed, 259 s
+  PASS  equiv        6 of 6 items passed, 368 s
+  PASS  gatesim      24 of 24 items passed, 1395 s
+  PASS  placement    4 of 4 items passed, 1525 s
+  PASS  lvs          7 of 7 items passed, 1607 s
+  PASS  rtl          7 of 7 items passed, 1792 s
+  PASS  crossings    6 of 6 items passed, 1832 s
+  PASS  mutants      2 of 2 items passed, 1880 s
+  PASS  drc          3 of 3 items passed, 1894 s
+  PASS  power        3 of 3 items passed, 2242 s
+  PASS  macros       15 of 15 items passed, 2244 s
+  PASS  electrical   13 of 13 items passed, 2270 s
+  PASS  parasitics   3 of 3 items passed, 2274 s
+  PASS  slack        36 of 36 items passed, 2282 s
+  PASS  corners      11 of 11 items passed, 2282 s
+  PASS  ir           2 of 2 items passed, 4362 s
+  PASS  exceptions   3 of 3 items passed, 4393 s
+  PASS  constrained  19 of 19 items passed, 4395 s
+  PASS  clocks       10 of 10 items passed, 4395 s
+  PASS  sdc          22 of 22 items passed, 4396 s
+  PASS  routing      6 of 6 items passed, 5198 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS sbvh_builder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its notes are those of run 032, and its figures line is run 032's.

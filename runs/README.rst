@@ -292,3 +292,32 @@ wrote them.
      - 0
      - 0 (router); DRC deck 0 on 141 windows
      - 184,345 placed; 29,425 cells area; 73.50 mW
+   * - 031
+     - ``make release`` on run 030's build: cut off when the machine was shut
+       down during the routing check; no verdict, build lost
+     - eeed957
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 032
+     - ``make signoff`` from a clean checkout of release 1.3 on a new machine:
+       SIGNOFF PASS; final DEF byte for byte run 030's; the project's checks
+     - 51bf758
+     - +6.5 (sign-off +9.7)
+     - 0
+     - +6.1 (sign-off +4.4)
+     - 0
+     - 0 (router); DRC deck 0 on 141 windows
+     - as run 030
+   * - 033
+     - release sign-off (``make release``) on run 032's build: SIGNOFF PASS
+     - abb1136
+     - sign-off +9.7
+     -
+     - sign-off +4.4
+     -
+     - DRC deck 0 on 141 windows
+     - as run 030
