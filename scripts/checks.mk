@@ -40,6 +40,15 @@ RESET_SIM_ARGS ?=
 reset-check:
 	@cd $(CHECKS_REPO) && tools/reset_sim.sh -o $(CHECKS_BUILD)/reset $(RESET_SIM_ARGS)
 
+# The same on the final netlist, from an all-unknown start, and after a shift of random
+# data through every chain.
+RESET_NETLIST ?= $(CHECK_NETLIST)
+
+.PHONY: reset-check-netlist
+
+reset-check-netlist:
+	@cd $(CHECKS_REPO) && tools/reset_sim.sh -o $(CHECKS_BUILD)/reset_netlist -n $(RESET_NETLIST) $(RESET_SIM_ARGS)
+
 # shift through every chain of the final netlist
 scan-check:
 	@cd $(CHECKS_REPO) && SCAN_LEFS="$(CHECK_LEFS)" tools/scan_sim.sh -o $(CHECKS_BUILD)/scan $(CHECK_NETLIST)

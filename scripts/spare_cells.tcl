@@ -302,6 +302,31 @@ proc check_group {group} {
     if {$named_kind eq "tie"} {
       continue
     }
+
+    # A spare that a change has used has an input off the tie net or its
+    # output on a net. Its pins belong to the change, so only its place and
+    # dont_touch are checked.
+    set taken {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in {CLK SE} || $net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend taken "[$mterm getName] [$net getName]"
+      } elseif {[$iterm isInputSignal] && $net ne $tie_net} {
+        lappend taken "[$mterm getName] [$net getName]"
+      }
+    }
+    if {[llength $taken]} {
+      global used_spares
+      lappend used_spares $name
+      set box [$inst getBBox]
+      puts "spare check: used $name ([[$inst getMaster] getName]) at ([um [$box xMin]], [um [$box yMin]]) um, [join $taken {, }]"
+      continue
+    }
+
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       set pin [$mterm getName]
@@ -346,8 +371,22 @@ proc check_group {group} {
 }
 
 puts "spare check: connections of [llength $group_names] groups"
+set used_spares {}
 foreach group $group_names {
   check_group $group
+}
+
+# The bound holds for the spares left unused.
+if {[llength $used_spares]} {
+  set used_groups [lsort -unique [lmap name $used_spares {regsub {_[a-z]+[0-9]+$} $name ""}]]
+  puts "spare check: [llength $used_groups] groups with used spares, [llength $used_spares] spares used: [join $used_spares {, }]"
+  foreach kind $kinds {
+    set kind_points($kind) [lmap {x y name} $kind_points($kind) {
+      if {$name in $used_spares} continue
+      list $x $y $name
+    }]
+    set kind_points($kind) [concat {*}$kind_points($kind)]
+  }
 }
 
 # Find, for one kind, the standard cell furthest from its nearest spare of that
@@ -430,7 +469,7 @@ foreach kind $kinds {
     continue
   }
   lassign [largest_distance $kind] distance inst x y nearest
-  set line "distance $kind [um $distance] um against $bound_um um, from [$inst getName] at ([um $x], [um $y]) um to $nearest"
+  set line "distance $kind [um $distance] um against $bound_um um over [expr {[llength $kind_points($kind)] / 3}] unused, from [$inst getName] at ([um $x], [um $y]) um to $nearest"
   if {$distance > $bound} {
     fail $line
   } else {
