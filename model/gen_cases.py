@@ -1499,6 +1499,168 @@ def store_case(lanes):
     return case
 
 
+# ---------------------------------------------------------------- degenerate geometry
+
+def segment_triangle(frame, start, end, share):
+    """Zero-area triangle whose third vertex lies on the segment from the first to the second."""
+    middle = [start[a] + (end[a] - start[a]) * share for a in range(3)]
+    return triangle_at(frame, [start, end, middle])
+
+
+def plane_triangle(frame, rng, axis, q):
+    """Triangle lying in the plane at grid coordinate q of one axis."""
+    points = [[Fraction(rng.randrange(0, 65536)) for _ in range(3)] for _ in range(3)]
+    for point in points:
+        point[axis] = q
+    return triangle_at(frame, points)
+
+
+def degenerate_case(lanes):
+    case = Case("degenerate", 10, lanes, 10000 + lanes)
+    rng = case.rng
+    case.config(threshold=0, budget=FULL_BUDGET)
+    frame = full_frame((0, 0, 0), 4)
+
+    def point():
+        return [Fraction(rng.randrange(0, 65536)) for _ in range(3)]
+
+    # collinear vertices across several planes, beside ordinary triangles
+    refs = []
+    for _ in range(12):
+        refs.append(segment_triangle(frame, point(), point(),
+                                     Fraction(rng.randrange(0, 1025), 1024)))
+    case.node(frame, refs + companions(frame, rng, 12), "collinear vertices")
+
+    # two vertices equal, all three equal, and single points on bin planes
+    refs = []
+    for _ in range(8):
+        start = point()
+        refs.append(triangle_at(frame, [start, start, point()]))
+    for _ in range(6):
+        single = point()
+        refs.append(triangle_at(frame, [single, single, single]))
+    for k in range(1, 8):
+        single = point()
+        single[k % 3] = Fraction(8192 * k)
+        refs.append(triangle_at(frame, [single, single, single]))
+    case.node(frame, refs + companions(frame, rng, 10), "repeated vertices")
+
+    # one zero-area triangle across every x plane, between two clusters
+    low, high = (0, 24576, 24576), (65535, 40959, 40959)
+    refs = [segment_triangle(frame, [Fraction(5), Fraction(30000), Fraction(30000)],
+                             [Fraction(65530), Fraction(36000), Fraction(34000)], Fraction(1, 3))]
+    refs += cluster_refs(frame, rng, 8, 0, 0, 0, 300, low, high)
+    refs += cluster_refs(frame, rng, 8, 0, 7, 7, 300, low, high)
+    case.node(frame, refs, "zero-area needle across x")
+
+    # triangles lying in x planes, on bin planes and inside bins
+    refs = [plane_triangle(frame, rng, 0, Fraction(8192 * k)) for k in (2, 2, 4, 6, 6)]
+    refs += [plane_triangle(frame, rng, 0, Fraction(x)) for x in (1000, 64000) for _ in range(4)]
+    case.node(frame, refs, "triangles in x planes")
+
+    # every reference the same point
+    single = [Fraction(20000), Fraction(8192 * 3), Fraction(50000)]
+    case.node(frame, [triangle_at(frame, [single] * 3) for _ in range(12)], "identical points")
+
+    # node of zero extent on x, with flat, collinear and single-point triangles
+    top = Fraction(16) - TWO ** -12
+    flat = Frame((4, 0, 0), (4, top, top))
+    refs = [plane_triangle(flat, rng, 0, Fraction(0)) for _ in range(10)]
+    for _ in range(6):
+        start = [Fraction(0)] + point()[1:]
+        end = [Fraction(0)] + point()[1:]
+        refs.append(segment_triangle(flat, start, end, Fraction(1, 2)))
+        refs.append(triangle_at(flat, [start, start, start]))
+    case.node(flat, refs, "zero extent on x")
+
+    # node of zero extent on x and y, a line along z
+    line = Frame((4, -2, 0), (4, -2, top))
+    refs = []
+    for _ in range(12):
+        z0, z1 = sorted(Fraction(rng.randrange(0, 65536)) for _ in range(2))
+        refs.append(segment_triangle(line, [0, 0, z0], [0, 0, z1],
+                                     Fraction(rng.randrange(0, 1025), 1024)))
+    case.node(line, refs, "zero extent on x and y")
+
+    results = case.run()
+    statuses = [r.status for r in results]
+    assert m.ST_NO_SPLIT in statuses
+    assert any(r.status == m.ST_OK and r.partition.duplicates > 0 for r in results)
+    return case
+
+
+# ---------------------------------------------------------------- resets
+
+# The configuration that the abandon case leaves active. Each field differs
+# from its value at reset.
+ACTIVE_CONFIG = m.Config(64, 1024, 0, FULL_BUDGET)
+
+
+def abandon_case(lanes):
+    """Nodes for an abandoned node; node 1 writes its left list over its reference list."""
+    case = Case("abandon", 11, lanes, 11000 + lanes)
+    rng = case.rng
+    case.config(*ACTIVE_CONFIG)
+    frame = full_frame((0, 0, 0), 4)
+    case.node(frame, object_refs(frame, rng, 80), "object 80")
+    case.node(frame, spatial_refs(frame, rng, 300), "300 references, left list on the list")
+
+    # point the left list at the reference list
+    listed = case.beats[-2]
+    case.beats[-1] = (case.beats[-1] >> 40 << 40) | m.field(listed, 39, 0)
+
+    case.node(frame, spatial_refs(frame, rng, 120), "spatial 120")
+    case.node(frame, object_refs(frame, rng, 60), "object 60")
+    results = case.run()
+    assert results[1].status == m.ST_OK
+    assert results[1].desc.left_addr == results[1].desc.ref_addr
+    assert len(results[1].partition.left) < results[1].desc.ref_count
+    return case
+
+
+def reset_config_case(lanes, budget):
+    """Nodes sent with no configuration after a reset, each decided by a field's reset value.
+
+    The first node splits spatially with the abandon case's remaining budget and
+    by objects at the budget of 0. The second is a leaf at the reset costs and
+    is split at the abandon case's costs.
+    """
+    case = Case("reset_config", 12, lanes, 12000 + lanes)
+    rng = case.rng
+    frame = full_frame((0, 0, 0), 4)
+    reset = m.Config()
+    costs = ACTIVE_CONFIG._replace(overlap_threshold=reset.overlap_threshold)
+
+    tries = 0
+    while True:
+        tries += 1
+        assert tries < 500, "no budget node found"
+        refs = spatial_refs(frame, rng, 90)
+        _, (bins, scale) = node_bins(frame, refs)
+        if (not m.sah_decide(bins, reset, 0, scale).spatial
+                and m.sah_decide(bins, reset, budget, scale).spatial
+                and m.sah_decide(bins, ACTIVE_CONFIG, budget, scale).spatial):
+            break
+    case.node(frame, refs, "spatial 90, object split at the budget of 0")
+
+    tries = 0
+    while True:
+        tries += 1
+        assert tries < 500, "no leaf node found"
+        refs = [triangle_at(frame, [[Fraction(rng.randrange(0, 65536)) for _ in range(3)]
+                                    for _ in range(3)]) for _ in range(rng.randint(20, 50))]
+        _, (bins, scale) = node_bins(frame, refs)
+        if (m.sah_decide(bins, reset, 0, scale).status == m.ST_LEAF
+                and m.sah_decide(bins, costs, 0, scale).status == m.ST_OK
+                and m.sah_decide(bins, ACTIVE_CONFIG, budget, scale).status == m.ST_OK):
+            break
+    case.node(frame, refs, "large triangles, leaf at the reset costs")
+
+    results = case.run()
+    assert all(r.cfg == reset and r.budget_in == 0 for r in results)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the generated test cases")
     parser.add_argument("--lanes", type=int, default=4, choices=range(1, 7))
@@ -1507,8 +1669,11 @@ def main():
 
     total = 0
     missing = []
+    abandon = abandon_case(args.lanes)
+    budget = abandon.run()[-1].budget_out
     for build in (workload_case, latency_case, mixed_case, edges_case, sweep_case, budget_case,
-                  counts_case, store_case, large_case):
+                  counts_case, store_case, large_case, degenerate_case, lambda lanes: abandon,
+                  lambda lanes: reset_config_case(lanes, budget)):
         case = build(args.lanes)
         results = case.write(args.out)
         refs = sum(r.desc.ref_count for r in results if r.status not in
