@@ -6,6 +6,7 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9]*\).*/\1/p' rtl/sbv
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco2.mk
 
 .PHONY: all ci model-test cases cases-check bench function early placed-def signoff release
 
@@ -43,16 +44,18 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb $(REPO)/scripts/write_def.tcl
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci: model-test cases-check function reset-check ci-flow spare-check early
+ci: model-test cases-check function reset-check ci-flow spare-check early eco2-ci
 
-# Rebuild every stage from a clean checkout to GDS and the views, run the
-# whole sign-off configuration, then the project's own checks. Not part of CI.
-signoff: ci-flow views
+# Rebuild release 1.3's layout from a clean checkout and check it against run
+# 030, apply ECO 2 to it, build the views of the ECO's layout, run the ECO's
+# whole sign-off configuration, then the project's own checks on the ECO's
+# layout. Not part of CI.
+signoff: ci-flow eco2-release-check eco2-final eco2-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(REPO)/build/signoff/sbvh_builder || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(ECO2_CONFIG) -j 8 --record --out $(REPO)/build/signoff/sbvh_builder_eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 # The release bars, on the build that make signoff left. Run it after make signoff.
 release:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(REPO)/build/signoff/release
+	signoff run $(ECO2_CONFIG) -j 8 --release --out $(REPO)/build/signoff/release
