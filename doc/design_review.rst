@@ -587,3 +587,144 @@ arrivals 180.5 ps ungated and 184.8 ps gated); the tie-low cell's fanout
 (21 inputs and 15.8 fF with plain spare flops, 23 with the scan flops' ``SI``, and no limit in its Liberty view or the constraints); the
 spares' legal placement within 3.1 um of their sites; and ECO 1 replayed on
 the plan, whose two registers find groups 22.4 and 11.9 um away.
+
+Review of release 1.3: the ports at power-up
+--------------------------------------------
+
+Release 1.3 was read for what the block still asks of its neighbours at
+power-up and for whether its spare cells have served a change. Rows U1 to
+U3 are its findings. ECO 2 answers them with a metal-only change on
+release 1.3's routed layout. Its plan (the specification's Outputs gated by
+the power-on reset, the interface specification's Power-on reset, the
+patches and the ECO's sign-off configuration) was then reviewed on its own
+against the requirements, by working cases through it on release 1.3's
+layout. Rows V1 to V9 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - At power-up with ``por_n`` low and ``core_clk`` running,
+       ``m_axi_rready``, ``m_axi_bready`` and ``cmd_ready`` are unknown
+       until the synchronized reset clears their registers, and the AXI
+       valids and ``res_valid`` can present a transfer, so the rule that no
+       port accepts a transfer in reset rested on the neighbours. The same
+       holds after a scan shift.
+     - medium
+     - The seven handshake outputs are their registers ANDed with
+       ``por_n`` at the pins (ECO 2), and the interface withdraws its
+       exception to the AXI4 reset rule.
+     - the patched reset check and bench fail on release 1.3's RTL and
+       final netlist and pass on the ECO (runs 034 and 035)
+   * - U2
+     - No metal-only change had been made with the spares.
+     - medium
+     - ECO 2 uses spare cells alone: no cell added, moved, resized or
+       removed, only the changed nets routed, and the changed layers named.
+     - the frozen check with base layers kept, and the spare-cell check on
+       the ECO's layout (runs 035 and 036)
+   * - U3
+     - Rows F2, F3 and G3 and degenerate geometry were untested, and the
+       reset check after a scan shift ran only on the RTL.
+     - medium
+     - Bench runs for an abandoned node, the configuration at its reset
+       values, strict macro models and degenerate geometry, and the reset
+       check on the final netlist from an all-unknown start and after a
+       shift of random data.
+     - runs 034 to 036
+   * - V1
+     - The bound of 315 ps from ``por_n`` to an AXI pin in mode ``func``
+       looked out of reach: ``por_n`` reaches its port buffer at 104 to
+       139 ps, and trial trees of spare BUFx8 cells, priced by placement
+       estimates, missed it by up to 129 ps on ``m_axi_wvalid``.
+     - high
+     - The ECO's tree takes five spare BUFx8 cells chosen by cost along
+       the way to the gates, with stages of at most 60 um. On the ECO's
+       extraction the worst ``por_n`` path (to ``m_axi_awvalid``) has
+       +16.2 ps, and the run record gives each spare and path.
+     - the ECO's flow timing and sign-off slack (runs 035 and 036)
+   * - V2
+     - The false path from ``por_n`` to the seven pins in mode ``shift``
+       removes the bound that the constrained check asks of an
+       asynchronous input, and no bound fits under the 3 ns tester budget.
+     - high
+     - See run 036 for the sign-off command's verdict on the false path.
+     - sign-off's constrained and exceptions checks (run 036)
+   * - V3
+     - The shift mode's reset entry of the crossing check would take the
+       paths from ``por_n`` to the seven gates and fail the reset scheme.
+     - medium
+     - Not seen: the crossing search ends at registers and takes no path
+       to a port, so the reset entries pass, and an entry of their own for
+       the seven paths matched nothing and was dropped. They are timed or
+       excepted by the constraints and checked by the bench.
+     - sign-off's crossings check (run 036)
+   * - V4
+     - The plan named no spares. Group g40 holds two AND2 gates and three
+       north-west outputs need one, so the third comes from 45.6 to 54 um
+       away.
+     - medium
+     - The script chooses gates by the cost of the path through them, and
+       the run record names each spare with its slack. ``m_axi_awvalid``
+       takes ``spare_g35_and0`` and keeps +35.3 ps of setup.
+     - the ECO's flow timing and sign-off slack (runs 035 and 036)
+   * - V5
+     - The spare-cell check failed every used spare and measured the bound
+       over used spares too.
+     - medium
+     - The check names the used spares and their nets and measures the
+       bound over the spares left. On the ECO's layout it misses the bound
+       for AND2 (60.8 um) and BUFx8 (61.1 um), which stands in
+       ``signoff/pending`` with its figure.
+     - ``make eco2-spare-check`` (run 035)
+   * - V6
+     - The bench patch did not exist, and the reset check changed
+       ``por_n`` only at clock edges.
+     - medium
+     - ``eco/eco2-bench.patch`` checks the seven outputs 10 ps after every
+       fall and rise of ``por_n`` and every 100 ps while it is low, from
+       the first sample at power-up and after a scan shift, and the reset
+       check runs on the final netlist.
+     - runs 034 and 035
+   * - V7
+     - A ``por_n`` fall with a descriptor half sent loses the node once
+       the scheduler's held beats are dropped, and the interface said that
+       both resets answer as a builder reset.
+     - medium
+     - The interface asks for the crossbar port and ``cmd_valid`` to be
+       reset with a ``por_n`` fall in mid-traffic and for a partly sent
+       descriptor to be sent again from its first beat, and names the
+       seven outputs as the exception to that sentence.
+     - the interface specification, Power-on reset
+   * - V8
+     - The frozen table named no layers and the goals no count of
+       rerouted nets, so a full reroute would pass.
+     - low
+     - ``layers`` names V0, V7, M8, V8 and M9, and ``nets_rerouted`` is
+       held to the plan's 30.
+     - sign-off's frozen check and goals (run 036)
+   * - V9
+     - A ``por_n`` glitch too short for the synchronizer can hold a valid
+       low over the crossbar's sampling edge while the builder takes the
+       ready, and lose that beat with no reset.
+     - low
+     - The interface and the integration notes ask for a ``por_n`` free of
+       glitches and say what a short pulse does.
+     - the interface specification, Power-on reset
+
+The review also worked these cases and found no fault: a release exactly
+at E4 and just after E3 (the path from ``por_n`` to the gates is at least
+100 ps longer than its path to the synchronizer, which covers clock to
+output, the inverter and the port register skew at FF, although no
+constraint holds that margin); hold at FF on the seven register-to-pin
+paths, which only grows; the internal handshakes that see the ungated
+registers while a pin is gated, whose state the reset clears at E3; a scan
+shift with ``por_n`` low (pins at 0) and high (pins follow the chains); a
+power-up from an all-unknown state; and the RTL patch, which leaves no
+internal reader on a gated pin.

@@ -132,12 +132,27 @@ that samples the pin low.
 * ``por_n`` is the power-on reset. Hold it low for at least four rising
   edges after power-up, and again after every scan shift, counting only
   edges with ``scan_en`` low. It clears everything, the AXI port registers
-  and outstanding counts included. Until it has acted the outputs are
-  undefined: ``cmd_ready``, ``res_valid`` and ``res_data`` until E2 and the
-  AXI outputs until E3. This is an exception to the AXI4 reset rule, because
-  the block's resets are synchronous. Hold the crossbar port that serves the
-  block in reset, and ``cmd_valid`` and ``res_ready`` low at the scheduler,
-  from the rise of ``scan_en`` and for as long as ``por_n`` is low.
+  and outstanding counts included. From release 1.4 the AXI valids and
+  readies, ``cmd_ready`` and ``res_valid`` are low whenever ``por_n`` is
+  low, from the first instant and with no clock edge, so the crossbar port
+  and the scheduler need not be held in reset at power-up or after a scan
+  shift. The payloads (``m_axi_*addr``, ``m_axi_wdata``, ``res_data`` and
+  the rest) stay undefined until E2 or E3, with their valids low.
+* A ``por_n`` fall abandons every AXI transaction in flight: a presented
+  valid falls without its handshake, and the outstanding counts are
+  cleared. If you assert ``por_n`` while the block may have transactions
+  outstanding, reset the crossbar port that serves it with ``por_n``, or
+  R and B beats that arrive after the release are taken for new ones, and
+  take ``cmd_valid`` low at the same instant. A partly sent or queued
+  descriptor is discarded, so send it again from its first beat.
+* Keep ``por_n`` free of glitches. A pulse too short for the synchronizer
+  to sample can hold a valid low across the crossbar's sampling edge while
+  the block takes the ready as a transfer, and the beat is then lost with
+  no reset.
+* While ``scan_en`` is high the port registers shift with the chains, and
+  with ``por_n`` high the seven handshake outputs follow them. Hold
+  ``por_n`` low through the shift unless the crossbar and the scheduler are
+  in test mode too.
 * Hold each reset pin low for at least two clock periods, so that the
   synchronizer samples it low whatever the phase of its fall.
 
@@ -146,7 +161,10 @@ sampled high at rising edge 1 and the block is owed no R or B beat, and
 otherwise after edge X + 3, where X is the edge that takes the last R or B
 beat that it is owed, if that is later. Each reset wire has a
 bound of 900 ps from the pin to its first synchronizer stage, and no hold
-check.
+check. In mode ``func`` the same bound, less the output delay, times
+``por_n`` to the seven gated outputs, so ``por_n`` reaches an AXI pin
+within 315 ps and ``cmd_ready`` or ``res_valid`` within 495 ps of its own
+pin at SS. In mode ``shift`` those paths are false.
 
 Port timing
 -----------

@@ -246,9 +246,10 @@ flop per unit, so the ports answer a reset some edges after the pin falls.
 Below, E0 is the first rising edge of ``core_clk`` with ``scan_en`` low that
 samples the reset pin low, and E1, E2 and E3 are the edges after it. Each
 pin counts its own E0. When both fall, the ports answer the earlier one as
-a builder reset. A pin that falls within the synchronizer's setup window
-may be sampled at that edge or at the next one, so hold a reset pin low for
-at least two clock periods.
+a builder reset, except that the seven handshake outputs of the power-on
+reset (below) fall with ``por_n`` itself. A pin that falls within the
+synchronizer's setup window may be sampled at that edge or at the next one,
+so hold a reset pin low for at least two clock periods.
 
 Builder reset
 ~~~~~~~~~~~~~
@@ -303,34 +304,63 @@ Power-on reset
 ~~~~~~~~~~~~~~
 
 While ``por_n`` is low every register of the builder, the AXI port
-registers and the outstanding counts included, is reset. ``por_n`` also
-holds the builder reset, so ``cmd_ready`` and ``res_valid`` are low after
-E2 as above. The AXI port registers are cleared at E3, so ``m_axi_arvalid``,
-``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready``
-are low after E3.
+registers and the outstanding counts included, is reset, and the seven
+handshake outputs are held low at the pins:
+
+============================== =============================================
+Output                         While ``por_n`` is low
+============================== =============================================
+``m_axi_arvalid``              0
+``m_axi_awvalid``              0
+``m_axi_wvalid``               0
+``m_axi_rready``               0
+``m_axi_bready``               0
+``cmd_ready``                  0
+``res_valid``                  0
+============================== =============================================
+
+Each of these outputs is its register ANDed with ``por_n`` at the pin, so
+it falls as soon as ``por_n`` falls, with no clock edge, and stays low from
+the first instant of power-up whatever the registers hold. No port can
+therefore accept or present a transfer while ``por_n`` is low, at power-up,
+after a scan shift or in mid-traffic. The other outputs, the AXI payloads
+and ``res_data`` among them, are undefined until the registers are cleared
+(``res_data`` at E2 and the AXI payloads at E3), which no valid qualifies.
+
+``por_n`` also holds the builder reset, so the units are cleared at E3 as
+above. When ``por_n`` rises every gated register is already 0, because the
+logic has been in reset for at least four edges by then, so the seven
+outputs do not change at the rise. They follow their registers from the
+first edge after it.
 
 Hold ``por_n`` low for at least four rising edges (E0 to E3) after
 power-up, and again after every scan shift, because shifting leaves
 arbitrary values in the outstanding counts that only ``por_n`` clears.
 Shift edges do not count, because the synchronizer's own flops shift with
-the chains.
+the chains. A shorter pulse can leave a gated register at 1 when ``por_n``
+rises, and its output then rises with ``por_n``.
 
-At power-up and after a scan shift every output is undefined, and may
-change at any edge, until it is cleared: ``cmd_ready``, ``res_valid`` and
-``res_data`` until E2, and the AXI outputs until E3. This departs from the
-AXI4 rule that a master drives ARVALID, AWVALID and WVALID low while it is
-in reset. It follows from the builder's synchronous resets (the scan flops
-have no asynchronous reset), through which ``por_n`` reaches the port
-registers only after the synchronizer and their reset flop. Both neighbours
-must therefore ignore the builder while ``por_n`` is low, and from the rise
-of ``scan_en`` until then:
+A ``por_n`` fall abandons every transaction in flight. A valid that was
+presented falls without its handshake, which AXI4 allows only in reset, and
+the outstanding counts are cleared, so R or B beats that arrive after the
+release would be taken for new ones. If you assert ``por_n`` while the
+builder may have AXI transactions outstanding, reset the crossbar port that
+serves it with ``por_n``, and take ``cmd_valid`` low at the scheduler at
+the same instant. A descriptor that was partly sent, or queued, is
+discarded with its configuration, so send it again from its first beat.
+At power-up and after a scan shift with ``por_n`` held low, the neighbours
+need not be held in reset.
 
-* hold the crossbar port that serves the builder in reset, so that its
-  ``arready``, ``awready``, ``wready``, ``rvalid`` and ``bvalid`` are low,
-* hold ``cmd_valid`` and ``res_ready`` low at the scheduler.
+``por_n`` must be free of glitches. A pulse too short for the synchronizer
+to sample can still hold a valid low across the neighbour's sampling edge
+while the builder takes a ready as a transfer, and that beat is then lost
+without a reset.
 
-When ``por_n`` is released with them, the builder's valids have been low
-since E3.
+While ``scan_en`` is high the chains shift through the port registers, and
+with ``por_n`` high the seven outputs follow them. Hold ``por_n`` low
+through the shift if the crossbar and the scheduler are not in test mode
+themselves. The shift is not disturbed, because the scan flops take their
+scan input while ``scan_en`` is high.
 
 Release
 ~~~~~~~

@@ -298,6 +298,68 @@ The eighth-bit steps are about 9% apart, so two candidates whose real costs
 differ by less than that often get the same ``lgC``. The tie then goes to the
 object candidate, because the spatial one must be strictly cheaper.
 
+Degenerate geometry
+~~~~~~~~~~~~~~~~~~~
+
+No rule above treats a triangle without area or a node without extent as a
+special case, and the RTL must not either. A zero-area triangle (collinear
+or repeated vertices, a single point) is converted, binned, clipped and
+partitioned like any other. Its reference box can be a single cell on some
+axes, and a clip lane gives it a segment box at each plane that it
+straddles, so it can be split in two by a spatial split. A reference whose
+``rlo`` and ``rhi`` both lie on plane ``k`` (a point or a flat triangle in
+that plane) straddles nothing on that axis and is counted in bin ``k``,
+on the right side of the plane.
+
+A node bound with ``node_min`` equal to ``node_max`` on an axis is not
+``DEGENERATE``. Step 3 of the node grid gives that axis ``D`` = 0 and the
+shift 0, so its grid unit is ``2^(E - 166)`` and every reference lies in
+cell 0 and bin 0 there, with an extent of one cell. That axis has no valid
+candidate, and its scale is capped as for any other step, so the areas of
+the other two axes decide. Every reference the same point gives one object
+bin on every axis, no valid candidate and ``NO_SPLIT``.
+
+The case ``degenerate`` of ``model/gen_cases.py`` holds these nodes,
+traced through the model at ``LANES`` = 1. Its configuration has
+``overlap_threshold`` 0 and the largest duplicate budget, so that a
+spatial split is taken wherever it is strictly cheaper.
+
+============================== ==== ==================================================================
+Node                           Refs Model result
+============================== ==== ==================================================================
+collinear vertices             24   12 zero-area triangles across 33 x planes in all, with 12 small
+                                    ones near both x ends. All 42 candidates are valid. The best
+                                    object split (x plane 5) and spatial split (x plane 2) both cost
+                                    203, so the object split is taken: ``OK``, 15 + 9, no duplicate.
+repeated vertices              31   8 triangles with two equal vertices, 6 single points and 7
+                                    single points on bin planes 1 to 7, with 10 small ones. Object
+                                    split x plane 2 against spatial x plane 3, both 206: ``OK``,
+                                    12 + 19, no duplicate.
+zero-area needle across x      17   One collinear triangle from x = 5 to 65530 between two clusters
+                                    in x bins 0 and 7, the only reference with x planes (7). The
+                                    needle's centroid is in bin 3. Spatial x plane 7 (173) beats
+                                    object x plane 4 (174): ``OK`` spatial, 9 + 9, 1 duplicate, the
+                                    needle split at the plane.
+triangles in x planes          13   5 flat triangles on x planes 2, 2, 4, 6 and 6 (counted in bins
+                                    2, 4 and 6) and 8 flat ones inside bins 0 and 7. No reference
+                                    straddles an x plane. Object and spatial x plane 3 both cost 193,
+                                    and the object split's overlap is empty: ``OK`` object, 6 + 7.
+identical points               12   One point in x bin 2, y bin 3 (on plane 3) and z bin 6. No valid
+                                    candidate: ``NO_SPLIT``, nothing written.
+zero extent on x               22   Node x from 4 to 4, y and z over 16 units. 10 flat triangles, 6
+                                    collinear ones and 6 single points, all in x bin 0. Scales 0,
+                                    16 and 16. Spatial y plane 4 (445) beats object y plane 3
+                                    (446): ``OK`` spatial, 18 + 16, 12 duplicates.
+zero extent on x and y         12   Node x 4 to 4 and y -2 to -2, a line along z, with 12 collinear
+                                    triangles on it. Scales 1, 0 and 17. Only the 14 z candidates
+                                    can be valid. Spatial z plane 5 (252) beats object z plane 4
+                                    (253): ``OK`` spatial, 6 + 11, 5 duplicates.
+============================== ==== ==================================================================
+
+The children counts are left + right, and the costs are ``lgC``. The
+bench runs the case with ``+test=edges +case=counts,degenerate`` and checks
+every result beat and child-list word against the model.
+
 Decision pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -768,6 +830,15 @@ and prints the groups, the cells by kind, each spare's connections, the
 largest distance from any standard cell to the nearest spare of each kind
 against the 40 um bound, and the spares' share of the standard-cell area.
 
+A spare that a change has used (an input off its tie net or its output on
+a net) is named with its pins and nets, and the bound is measured over the
+spares left unused, since only those can serve the next change. ECO 2 took both AND gates of groups g40 and
+g42 beside the AXI pins and five of the 45 BUFx8 for its ``por_n``
+repeaters, so on its layout the nearest unused AND2 is up to 60.8 um and
+the nearest unused BUFx8 up to 61.1 um from a standard cell (run 035).
+That miss is listed in ``signoff/pending``. A later base layout needs more
+AND2 and BUFx8 spares, most of all under the north edge.
+
 Clocking and reset
 ------------------
 
@@ -1023,6 +1094,43 @@ edge that clears the logic behind its port. Release 1.2 added this as
 ECO 1 on release 1.1's layout, and from release 1.3 it is in the RTL. A
 reset reaches every register that has a reset value, gated or not, because
 the unit and register gates open for it. The macros have no reset.
+
+Outputs gated by the power-on reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 gates the seven handshake outputs (``m_axi_arvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``,
+``cmd_ready`` and ``res_valid``) by ``por_n`` at the pins, so that each is
+low whenever ``por_n`` is low, with no clock edge (interface
+specification, Power-on reset). The registers behind them are unchanged and
+still drive the units' own handshakes. The change is ECO 2, made in metal
+on release 1.3's routed layout, with the RTL change as a patch:
+
+* Each output's register drives an inverter (the SDFH flop has only
+  ``QN``) and then the output port buffer. A spare AND2x2 goes between the
+  two, with ``por_n`` on its other input, and the port buffer keeps driving
+  the pin.
+* ``por_n`` is taken behind its input port buffer, in the middle of the
+  south half, and carried to the seven gates, the five AXI gates under the
+  north edge and the two command and result gates at the west edge, with
+  spare BUFx8 cells as repeaters where the slew and load limits or the
+  timing need them.
+* Only spare cells are used. No cell is added, moved, resized or removed,
+  and only the changed nets are routed again, with every other wire held.
+  The run record names the spares, the nets and the layers whose shapes
+  changed.
+
+Each register-to-pin path keeps its port budget. In mode ``func`` the
+paths from ``por_n`` to the seven pins are timed by the resets' bound of
+900 ps less the output delay, so ``por_n`` must reach an AXI pin within
+315 ps and ``cmd_ready`` or ``res_valid`` within 495 ps at SS. In mode
+``shift`` the tester budget of 3 ns leaves no room under that bound, and
+those paths are false. That is safe because every gated register is 0 when
+``por_n`` rises, so the outputs change only on its fall, which acts without
+a clock by design. The bench asserts at every rise of ``por_n`` that the
+seven outputs are 0 just after it. The raw ``por_n`` now reaches gates
+outside its synchronizer, and the crossing check takes those seven paths
+with an entry of their own.
 
 Scan
 ~~~~
