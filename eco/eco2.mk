@@ -90,12 +90,23 @@ $(ECO2_VIEWS)/built: $(ECO2_RESULTS)/6_final.odb $(ECO2_FINAL)/final.gds $(ECO2_
 	$(MAKE) --no-print-directory -f $(REPO)/Makefile $(ECO2_LAYOUT_VARIABLES) views
 	touch $@
 
-# the project's checks on the ECO's layout, with the patched RTL and bench
+# The project's checks on the ECO's layout, with the patched RTL and bench,
+# each run even after one has failed. The ECO's spare-cell check stands in
+# for the release's, and the bench's new checks run on their bad inputs.
 eco2-checks:
-	$(MAKE) --no-print-directory -f $(REPO)/Makefile $(ECO2_LAYOUT_VARIABLES) FINAL_RESULTS=$(ECO2_RESULTS) \
-	  CHECKS_BUILD=$(ECO2_BUILD)/checks CHECK_RTL=build/eco2/src/rtl \
-	  RESET_SIM_ARGS="-d build/eco2/src/design.json -b build/eco2/src/tb" \
-	  SIGNOFF_TIMING=$(REPO)/build/signoff/sbvh_builder_eco2/timing/func checks
+	@status=0; \
+	for check in reset-check scan-check slvt-check clock-report views-check checks-bad; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(REPO)/Makefile $(ECO2_LAYOUT_VARIABLES) FINAL_RESULTS=$(ECO2_RESULTS) \
+	    CHECKS_BUILD=$(ECO2_BUILD)/checks CHECK_RTL=build/eco2/src/rtl \
+	    RESET_SIM_ARGS="-d build/eco2/src/design.json -b build/eco2/src/tb" \
+	    SIGNOFF_TIMING=$(REPO)/build/signoff/sbvh_builder_eco2/timing/func $$check || status=1; \
+	done; \
+	for check in eco2-reset-check-netlist eco2-spare-check eco2-bench-bad; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(REPO)/Makefile $$check || status=1; \
+	done; \
+	exit $$status
 
 # The patched bench on release 1.3's RTL and on its synthesized and final
 # netlists. The checks of the power-on gating must fail there.
@@ -233,3 +244,57 @@ eco2-reset-check-on-release: $(ECO2_SOURCES)/applied $(FLOW_BUILD)/results/final
 	  fi; \
 	done; \
 	exit $$status
+
+# bad inputs of the ECO 2 bench checks
+
+# Each fault is a patch on the patched RTL of build/eco2/src. The bench must
+# fail on the por_n rise fault with its own message, and on the late staging
+# read with the strict macro models while the standard models pass.
+BAD_ECO2_BUILD := $(REPO)/build/bad-eco2
+BAD_ECO2_PATCHES ?= $(REPO)/eco
+BAD_ECO2_JOBS ?= 4
+
+.PHONY: eco2-bench-bad eco2-bad-por-rise eco2-bad-late-read
+
+eco2-bench-bad: eco2-bad-por-rise eco2-bad-late-read
+
+# copy the patched sources, apply one fault and point the description at the copy
+define bad_eco2_copy
+	rm -rf $(BAD_ECO2_BUILD)/$(1)
+	mkdir -p $(BAD_ECO2_BUILD)
+	cp -r $(ECO2_SOURCES) $(BAD_ECO2_BUILD)/$(1)
+	rm -f $(BAD_ECO2_BUILD)/$(1)/applied
+	patch -p1 --no-backup-if-mismatch -d $(BAD_ECO2_BUILD)/$(1) < $(BAD_ECO2_PATCHES)/bad-eco2-$(1).patch
+	sed -i 's|"build/eco2/src/|"build/bad-eco2/$(1)/|' $(BAD_ECO2_BUILD)/$(1)/design.json
+endef
+
+# gated register that por_n does not clear
+eco2-bad-por-rise: $(ECO2_SOURCES)/applied
+	$(call bad_eco2_copy,por-rise)
+	@cd $(REPO) && echo "eco2-bad: bench on por-rise, must fail at the rise of por_n"; \
+	signoff run $(ECO2_CONFIG) -D sources=build/bad-eco2/por-rise --only design,bench -j $(BAD_ECO2_JOBS) \
+	  --out $(REPO)/build/signoff/bad-eco2-por-rise > $(BAD_ECO2_BUILD)/por-rise.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL) ' $(BAD_ECO2_BUILD)/por-rise.log; \
+	if [ $$status -ne 0 ] && grep -q 'just after por_n rose' $(BAD_ECO2_BUILD)/por-rise.log; then \
+	  echo "eco2-bad: por-rise failed on the rise check, as it must"; \
+	else \
+	  echo "eco2-bad: por-rise was not caught by the rise check"; exit 1; \
+	fi
+
+# staging read register that loads a cycle late when its bank is idle
+eco2-bad-late-read: $(ECO2_SOURCES)/applied
+	$(call bad_eco2_copy,late-read)
+	sed 's|/tb/macros/strict/|/tb/macros/|' $(REPO)/$(ECO2_CONFIG) > $(BAD_ECO2_BUILD)/late-read-standard.toml
+	@cd $(REPO) && echo "eco2-bad: bench on late-read with the strict models, must fail"; \
+	signoff run $(ECO2_CONFIG) -D sources=build/bad-eco2/late-read --only design,bench -j $(BAD_ECO2_JOBS) \
+	  --out $(REPO)/build/signoff/bad-eco2-late-read-strict > $(BAD_ECO2_BUILD)/late-read-strict.log 2>&1; \
+	strict=$$?; grep -E '^(PASS|FAIL) ' $(BAD_ECO2_BUILD)/late-read-strict.log; \
+	echo "eco2-bad: bench on late-read with the standard models, must pass"; \
+	signoff run $(BAD_ECO2_BUILD)/late-read-standard.toml -D sources=build/bad-eco2/late-read --only design,bench \
+	  -j $(BAD_ECO2_JOBS) --out $(REPO)/build/signoff/bad-eco2-late-read-standard > $(BAD_ECO2_BUILD)/late-read-standard.log 2>&1; \
+	standard=$$?; grep -E '^(PASS|FAIL) ' $(BAD_ECO2_BUILD)/late-read-standard.log; \
+	if [ $$strict -ne 0 ] && grep -q 'child-list word .* differs' $(BAD_ECO2_BUILD)/late-read-strict.log && [ $$standard -eq 0 ]; then \
+	  echo "eco2-bad: late-read failed with the strict models and passed with the standard ones, as it must"; \
+	else \
+	  echo "eco2-bad: late-read did not separate the macro models (strict exit $$strict, standard exit $$standard)"; exit 1; \
+	fi
