@@ -9,9 +9,10 @@ that stopped before a stage are left blank.
 ``signoff.csv`` is generated: the sign-off command's ``--record`` option
 wrote it in run 016, run 017 rewrote it unchanged, run 023 rewrote it for
 release 1.1, run 026 added the rows of ECO 1's configuration
-(``sbvh_builder_eco1``) for release 1.2, and run 030 rewrote the rows of
-``sbvh_builder`` for release 1.3. The ECO's rows are run 026's, as that run
-wrote them.
+(``sbvh_builder_eco1``) for release 1.2, run 030 rewrote the rows of
+``sbvh_builder`` for release 1.3, and run 036 added the rows of ECO 2's
+configuration (``sbvh_builder_eco2``) for release 1.4. The rows of ECO 1
+are run 026's, as that run wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +322,24 @@ wrote them.
      -
      - DRC deck 0 on 141 windows
      - as run 030
+   * - 034
+     - ECO 2's bench and reset check on release 1.3's RTL and final netlist:
+       the power-on gating checks fail, the open checks pass
+     - 80a4e6c
+     -
+     -
+     -
+     -
+     -
+     - as run 030
+   * - 035
+     - ECO 2 on release 1.3's routed database: 12 spares connected, 30 nets
+       routed with every other wire held, flow check passed, spare bound
+       missed
+     - 80a4e6c
+     - flow +6.1
+     - 0
+     - flow +6.1
+     -
+     - 0 (router)
+     - 184,345, 29,425.4
