@@ -308,6 +308,11 @@ def write_top_sdc(path, ports, budgets, early, late):
         else:
             lines.append(f"set_output_delay -clock core_clk -max {high_ps - early:.3f} [get_ports {{{port}}}]")
             lines.append(f"set_output_delay -clock core_clk -min {low_ps - late:.3f} [get_ports {{{port}}}]")
+    # The resets keep the block's bound of 900 ps, less the output delay at a
+    # gated output. The top's output delays are short by the early arrival, so
+    # the bound is too, which leaves each path the block's required time.
+    lines.append(f"set_max_delay -ignore_clock_latency -from [get_ports {{rst_n por_n}}] {900 - early:.3f}")
+    lines.append("set_false_path -hold -from [get_ports {rst_n por_n}]")
     path.write_text("\n".join(lines) + "\n")
 
 
