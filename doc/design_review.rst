@@ -647,14 +647,17 @@ layout. Rows V1 to V9 are that review's findings.
      - The ECO's tree takes five spare BUFx8 cells chosen by cost along
        the way to the gates, with stages of at most 60 um. On the ECO's
        extraction the worst ``por_n`` path (to ``m_axi_awvalid``) has
-       +16.2 ps, and the run record gives each spare and path.
+       +16.2 ps, and +16.8 ps at sign-off, and the run record gives each
+       spare and path.
      - the ECO's flow timing and sign-off slack (runs 035 and 036)
    * - V2
      - The false path from ``por_n`` to the seven pins in mode ``shift``
        removes the bound that the constrained check asks of an
        asynchronous input, and no bound fits under the 3 ns tester budget.
      - high
-     - See run 036 for the sign-off command's verdict on the false path.
+     - Not seen: the constrained and exceptions checks of the sign-off
+       command passed with the false path and its reason, and the paths
+       keep the bound in mode ``func``.
      - sign-off's constrained and exceptions checks (run 036)
    * - V3
      - The shift mode's reset entry of the crossing check would take the

@@ -343,3 +343,13 @@ are run 026's, as that run wrote them.
      -
      - 0 (router)
      - 184,345, 29,425.4
+   * - 036
+     - whole sign-off of ECO 2's configuration on run 035's build: SIGNOFF
+       PASS; the project's checks pass but the spare bound
+     - 80a4e6c
+     - sign-off +8.8
+     -
+     - sign-off +4.4
+     -
+     - 0 (router); DRC deck 0 on 141 windows
+     - 184,345, 29,425.4
