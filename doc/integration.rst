@@ -14,6 +14,14 @@ same layout byte for byte on a new machine, and the release sign-off (run
 release 1.2's function and ports, on a new layout with spare cells and the
 scan enable timed in shift mode.
 
+Release 1.4 is release 1.3 with ECO 2, a change in metal alone that holds
+the seven handshake outputs low whenever ``por_n`` is low (Reset, below).
+Its whole sign-off run (run 036) gave the same clock figures, since the
+change adds no cell and leaves the clock tree's wires as they were, and
+the figures that moved are given here as run 036's. Its views are written
+by ``make eco2-views`` under ``build/eco2/views``. Release 1.4 has not yet
+had ``make signoff`` on a clean checkout or its release sign-off.
+
 Views
 -----
 
@@ -248,6 +256,11 @@ idle, same estimate, with 2 mW a macro    34.5 mW      138.0 mW
 static IR drop, block's own               6.2 mV       in each copy
 IR drop, share of 0.7 V (limit 2.5%)      0.88%        in each copy
 ========================================= ============ =============
+
+In release 1.4 (run 036) the power at the workload reads 74.2 mW a copy
+(296.7 mW for four) and the IR drop 6.2 mV (0.89%). The bench of release
+1.4 uses strict macro models, whose read data turns random in cycles
+without a read, which is the likely cause of the rise.
 
 Release 1.0 drew 111.8 mW per copy (447 mW for four) with an IR drop of
 8.1 mV. The power check takes its figures from the typical libraries at TT
