@@ -167,9 +167,9 @@ that samples the pin low.
 ``cmd_ready`` is first high after rising edge 4 when both resets are
 sampled high at rising edge 1 and the block is owed no R or B beat, and
 otherwise after edge X + 3, where X is the edge that takes the last R or B
-beat that it is owed, if that is later. Each reset wire has a
-bound of 900 ps from the pin to its first synchronizer stage, and no hold
-check. In mode ``func`` the same bound, less the output delay, times
+beat that it is owed (an R beat taken at edge 2 counts as taken at edge 1),
+if that is later. Each reset wire has a bound of 900 ps from the pin to
+its first synchronizer stage, and no hold check. In mode ``func`` the same bound, less the output delay, times
 ``por_n`` to the seven gated outputs, so ``por_n`` reaches an AXI pin
 within 315 ps and ``cmd_ready`` or ``res_valid`` within 495 ps of its own
 pin at SS. In mode ``shift`` those paths are false.

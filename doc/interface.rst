@@ -71,11 +71,11 @@ Bits       Field                      Value at reset  Meaning
 
 A configuration beat can arrive at any time, also between the beats of a
 node descriptor, and never breaks a descriptor. It is held as pending and
-takes effect when the next node descriptor starts, never for a node in
-flight. It applies to the first descriptor that is completed after it,
-including a descriptor between whose beats it arrived. A later
-configuration beat replaces a pending one. When it takes
-effect, the remaining duplicate budget is set to ``dup_budget``.
+takes effect when the first descriptor completed after it starts, even if
+it arrived between that descriptor's beats. It never applies to a node in
+flight or to a descriptor already queued. A later configuration beat
+replaces a pending one. When it takes effect, the remaining duplicate
+budget is set to ``dup_budget``.
 
 Node descriptor (types 2 to 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,7 +100,10 @@ beat of type 3, 4 or 5 that does not follow the beat before it in this
 order, and a beat of any other type, is accepted and dropped, and it also
 drops the partial descriptor. A configuration beat never drops it. A complete
 descriptor is queued. The builder holds one queued descriptor besides the
-node in flight, and ``cmd_ready`` is low while the queue is full.
+node in flight. ``cmd_ready`` is low from the second edge after the beat
+that completes a descriptor until the builder takes that descriptor, so a
+beat at the edge in between is still taken, and it is handled as any
+other.
 
 Memory formats
 --------------
@@ -135,7 +138,7 @@ A transfer takes place on a rising edge at which ``res_valid`` and
 beats, unless a reset abandons it, in this order: one decision beat, then
 the children beat and four bounds beats. The decision beat is sent as soon
 as the decision is made, and the other five after the last write response
-of the node.
+of the node. Bits of a result beat that the tables do not name are zero.
 
 Decision beat (type 8)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,10 +178,11 @@ Type Bits        Field
 13   [95:0]      FP32 maximum corner of the right child
 ==== =========== ====================================================================
 
-Beats 10 to 13 carry the tag in [119:96] too, and their bits [123:120] are
-zero. The bounds of an empty child
-are +Inf for the minimum and -Inf for the maximum. For a status other than
-0 the counts are zero and the bounds are those of an empty child.
+Beats 10 to 13 carry the tag in [119:96] too. The children beat carries
+the decision's status, or 7 or 8 when the partition pass ends on an error
+(7 when both occur). The bounds of an empty child are +Inf for the minimum
+and -Inf for the maximum. For a status other than 0 the counts are zero
+and the bounds are those of an empty child.
 
 Status codes
 ~~~~~~~~~~~~
@@ -370,9 +374,11 @@ builder is owed no R or B beat, ``cmd_ready`` is first high after rising
 edge 4, so the first command beat can be taken at rising edge 5. When it
 is owed beats, for the bursts presented up to E2 and the write bursts that
 they complete, ``cmd_ready`` is first high after edge X + 3, where X is the
-edge that takes the last R or B beat that it is owed, if that is later, so
-the first command beat can then be taken at edge X + 4. The builder only waits for responses that it is owed, at most 64 read bursts of
-up to 16 beats and 8 write bursts with their remaining W beats, so with an
+edge that takes the last R or B beat that it is owed (an R beat taken at
+edge 2 counts as taken at edge 1), if that is later, so the first command
+beat can then be taken at edge X + 4. The builder only waits for responses
+that it is owed, at most 64 read bursts of up to 16 beats and 8 write
+bursts with their remaining W beats, so with an
 L2 read latency of ``L`` cycles and every ready high the longest drain is
 ``L`` plus 1,024 R beats and 128 W beats, about ``L`` + 1,160 cycles, and
 ``cmd_ready`` follows 4 cycles later.
@@ -394,7 +400,8 @@ beat valid, less 16.
 Ordering and conflicts
 ----------------------
 
-* A configuration beat during a node applies to the next descriptor.
+* A configuration beat during a node applies to the first descriptor
+  completed after it, never to one already queued.
 * Two accesses to one buffer bank in one cycle: a write from the AXI read
   data always goes ahead, and the read waits a cycle. This is not visible
   at the ports except as latency.
@@ -403,7 +410,8 @@ Ordering and conflicts
 * Left and right child lists that overlap each other: the order of the
   writes to a shared address is free.
 * A descriptor queued while a node is in flight starts after the node's
-  children beat has been sent.
+  children beat has been sent, once at most two result beats wait to be
+  taken.
 
 Scan
 ----

@@ -391,8 +391,10 @@ Cycle  Step
 12     ``decision_valid``
 ====== ====================================================================
 
-``decision_valid`` comes exactly 12 cycles after ``bin_done``, and the port
-register adds one, against the 16 that the interface allows. An assertion in
+``decision_valid`` comes exactly 12 cycles after ``bin_done``. The node
+controller's result register and the port register add one cycle each, so
+the decision beat is valid at the 15th edge after the last bin update,
+against the 16 that the interface allows. An assertion in
 the RTL checks the bound on every node. The overlap extent of an object
 candidate needs no second sweep. Because ``L`` and ``R`` together cover the
 node box, the overlap extent on each axis is ``dL + dR - dP``, with ``dP``
@@ -429,9 +431,9 @@ beginning of the pass, so each straddler needs only two log areas and two log
 sums.
 
 A split straddler gives two child references. The left box in cells is the
-union of the segment at the plane (as a lane computes it, in cells 0 to
-1023) and the vertices
-with ``vc < P`` on the split axis; the right one the segment and the vertices
+union of the segment at the plane (as a lane computes it, with ``lo`` and
+``hi`` on each axis clamped to cells 0 to 1023) and the vertices with
+``vc < P`` on the split axis; the right one the segment and the vertices
 with ``vc >= P``. These boxes stay in signed 12-bit cells and are not
 clamped before the conversion. For a wide triangle each side is the
 reference box limited at the plane. Each box is converted to FP32, rounded outward: a ``lo`` cell
@@ -1129,8 +1131,10 @@ those paths are false. That is safe because every gated register is 0 when
 ``por_n`` rises, so the outputs change only on its fall, which acts without
 a clock by design. The bench asserts at every rise of ``por_n`` that the
 seven outputs are 0 just after it. The raw ``por_n`` now reaches gates
-outside its synchronizer, and the crossing check takes those seven paths
-with an entry of their own.
+outside its synchronizer. The crossing check takes no path that ends at a
+port, so these seven paths are covered by the resets' bound in mode
+``func``, by the false path and its reason in mode ``shift``, and by the
+testbench's checks at each edge of ``por_n``.
 
 Scan
 ~~~~
